@@ -12,6 +12,12 @@ PLATFORM := flow/platform.tcl
 SYNTH_INPUTS := $(RTL) flow/synth.tcl $(PLATFORM)
 FLOORPLAN_INPUTS := $(BUILD)/synth.sha256 flow/floorplan.tcl flow/pdn.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 PLACE_INPUTS := $(BUILD)/floorplan.sha256 flow/place.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
+SCAN_INPUTS := $(BUILD)/place.sha256 flow/scan.tcl flow/oce_func.sdc $(PLATFORM)
+CTS_INPUTS := $(BUILD)/scan.sha256 flow/cts.tcl flow/oce_func.sdc $(PLATFORM)
+GRT_INPUTS := $(BUILD)/cts.sha256 flow/grt.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
+ROUTE_INPUTS := $(BUILD)/grt.sha256 flow/route.tcl $(PLATFORM)
+FINAL_INPUTS := $(BUILD)/route.sha256 flow/final.tcl $(PLATFORM)
+GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
 
 # run_stage NAME, INPUTS, OUTPUT, COMMAND
 define run_stage
@@ -30,7 +36,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt route final gds signoff ci-flow check-floorplan
 
 all: place
 
@@ -42,6 +48,35 @@ floorplan: synth
 
 place: floorplan
 	$(call run_stage,place,$(PLACE_INPUTS),$(BUILD)/3_place.odb,nice openroad -no_init -exit flow/place.tcl)
+
+scan: place
+	$(call run_stage,scan,$(SCAN_INPUTS),$(BUILD)/3_scan.odb,nice openroad -no_init -exit flow/scan.tcl)
+
+cts: scan
+	$(call run_stage,cts,$(CTS_INPUTS),$(BUILD)/4_cts.odb,nice openroad -no_init -exit flow/cts.tcl)
+
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),$(BUILD)/5_global.odb,nice openroad -no_init -exit flow/grt.tcl)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),$(BUILD)/5_route.odb,nice openroad -no_init -exit flow/route.tcl)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),$(BUILD)/6_final.odb,nice openroad -no_init -exit flow/final.tcl)
+
+gds: final
+	$(call run_stage,gds,$(GDS_INPUTS),$(BUILD)/6_final.gds,nice $(PYTHON_EXE) flow/gds.py)
+
+# The whole sign-off: every check of the sign-off command in both modes and every corner, then
+# the project's own checks of what it does not measure. Each part runs, and make fails at the end
+# if any of them failed.
+signoff: gds
+	@failed=""; \
+	signoff run signoff/oce.toml -j 8 || failed="$$failed signoff"; \
+	for target in checks rules-report "scan-shift NETLIST=build/flow/6_final.v" clock-tree; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Through global placement, failing on an unconstrained endpoint, an SDC name that matches
 # nothing, an illegal macro or an unconnected supply
@@ -57,6 +92,7 @@ check-floorplan: place
 	@OCE_DB=$(BUILD)/3_place.odb nice openroad -no_init -exit flow/check_floorplan.tcl
 
 -include model/murphi/model.mk
+include checks/checks.mk
 
 # Function checks of the sign-off command, on the RTL
 .PHONY: bench mutants model-test early ci
@@ -75,5 +111,5 @@ early: ci-flow
 
 # The test command of the README, run by CI on every landing
 ci: model-test
-	signoff run signoff/oce.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci
+	signoff run signoff/oce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 	$(MAKE) early

@@ -1,0 +1,54 @@
+# Global routing, with the clock trunks on M6 and M7, then repair on routed estimates
+source flow/platform.tcl
+
+set out_dir $build_dir/route
+file mkdir $out_dir
+
+read_kit {slow fast}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc flow/oce_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock core_clk 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_kit_rc
+set_kit_dont_use
+
+set rules_step setup
+source flow/rules.tcl
+
+# Layer adjustments
+# More room kept free on the crowded lower layers shortens detailed routing.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.20
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_global_congestion.rpt -verbose
+write_db $out_dir/5_global_first.odb
+
+estimate_parasitics -global_routing
+puts [format "grt: before repair, setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Repair on routed estimates
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+repair_timing -setup -setup_margin 0 -repair_tns 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_global_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+set report [open $out_dir/5_global_report.txt w]
+foreach {name value} [list \
+    wns_ps [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    hold_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    hold_tns_ps [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+    instances [llength [[ord::get_db_block] getInsts]]] {
+  puts $report [format "%s %.1f" $name $value]
+  puts [format "grt: %s %.1f" $name $value]
+}
+close $report
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/5_global_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out_dir/5_global_hold.txt
+write_db $build_dir/5_global.odb
