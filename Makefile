@@ -92,7 +92,7 @@ check-floorplan: place
 	@OCE_DB=$(BUILD)/3_place.odb nice openroad -no_init -exit flow/check_floorplan.tcl
 
 -include model/murphi/model.mk
-include checks/checks.mk
+include checks/checks.mk checks/scan.mk checks/clock.mk
 
 # Function checks of the sign-off command, on the RTL
 .PHONY: bench mutants model-test early ci

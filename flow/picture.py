@@ -1,6 +1,7 @@
 # Layout picture of a routed DEF, and optionally a global-route congestion picture
 import csv
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -71,21 +72,40 @@ shown = {
 draw(layout, shown, lambda name: name.startswith(("FILLER", "DECAP", "VIA_")), picture_file)
 
 # Congestion picture
-# The CSV is OpenROAD's dump of its routing congestion heat map (gui::dump_heatmap Routing), one
-# box a row in microns with its usage in percent. Boxes under 50% are left blank.
+# Either OpenROAD's dump of its routing congestion heat map (gui::dump_heatmap Routing, a CSV of
+# boxes in microns with their usage in percent, boxes under 50% left blank), or a global router's
+# congestion report (.rpt), whose gcells are drawn by their overflow in tracks.
 if len(sys.argv) == 5:
     congestion_file, congestion_picture = sys.argv[3:5]
-    bands = [(50, "CONGESTION.50", 0xffe080), (70, "CONGESTION.70", 0xffa040),
-             (85, "CONGESTION.85", 0xf05020), (100, "CONGESTION.100", 0xa00000)]
+    colors = [0xffe080, 0xffa040, 0xf05020, 0xa00000]
+    if congestion_file.endswith(".rpt"):
+        lows = [1, 5, 20, 100]
+        boxes = []
+        overflow = None
+        with open(congestion_file) as source:
+            for line in source:
+                found = re.search(r"overflow:(\d+)", line)
+                if found:
+                    overflow = int(found.group(1))
+                found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+                if found:
+                    if overflow is None:
+                        sys.exit("picture.py: a gcell without its overflow in " + congestion_file)
+                    boxes.append(([float(value) for value in found.groups()], overflow))
+                    overflow = None
+    else:
+        lows = [50, 70, 85, 100]
+        boxes = []
+        with open(congestion_file) as source:
+            for row in csv.DictReader(source):
+                boxes.append(([float(row[key]) for key in ("x0", "y0", "x1", "y1")], float(row["value (%)"])))
+    bands = [(low, "CONGESTION.%d" % low, color) for low, color in zip(lows, colors)]
     band_layers = [(low, layout.layer(db.LayerInfo(name))) for low, name, color in bands]
-    with open(congestion_file) as source:
-        for row in csv.DictReader(source):
-            value = float(row["value (%)"])
-            layers = [index for low, index in band_layers if value >= low]
-            if not layers:
-                continue
-            box = db.DBox(float(row["x0"]), float(row["y0"]), float(row["x1"]), float(row["y1"]))
-            top.shapes(layers[-1]).insert(box.to_itype(layout.dbu))
+    for corners, value in boxes:
+        layers = [index for low, index in band_layers if value >= low]
+        if not layers:
+            continue
+        top.shapes(layers[-1]).insert(db.DBox(*corners).to_itype(layout.dbu))
     shown = {"OUTLINE": (0x404040, 1)}
     for low, name, color in bands:
         shown[name] = (color, 0)
