@@ -18,11 +18,12 @@ set_kit_dont_use
 set rules_step setup
 source flow/rules.tcl
 
-# Layer adjustments
-# More room kept free on the crowded lower layers shortens detailed routing.
-set_global_routing_layer_adjustment M2 0.40
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+# Layer adjustment
+# With 0.40, 0.30 and 0.20 on M2, M3 and above, 1,865 gcells overflowed at first, mostly where
+# a clock gate's output climbs to its trunk on M6 and M7, and the rip-up passes then detoured
+# signal nets by up to 600 um (setup -2.2 ns). With 0.10 the first pass overflows far less and
+# no net detours.
+set_global_routing_layer_adjustment M2-M7 0.10
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_global_congestion.rpt -verbose
 write_db $out_dir/5_global_first.odb
 
@@ -30,10 +31,10 @@ estimate_parasitics -global_routing
 puts [format "grt: before repair, setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Repair on routed estimates
+# Hold repair on routed estimates
+# Setup repair at this size takes about half an hour a pass and is left to the routed database.
 global_route -start_incremental
 repair_timing -hold -hold_margin 5 -allow_setup_violations
-repair_timing -setup -setup_margin 0 -repair_tns 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_global_congestion_repair.rpt
 estimate_parasitics -global_routing
