@@ -1,4 +1,4 @@
-# Global routing, with the clock trunks on M6 and M7, then repair on routed estimates
+# Global routing, with the clock trunks on M6 and M7
 source flow/platform.tcl
 
 set out_dir $build_dir/route
@@ -25,19 +25,12 @@ source flow/rules.tcl
 # no net detours.
 set_global_routing_layer_adjustment M2-M7 0.10
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_global_congestion.rpt -verbose
-write_db $out_dir/5_global_first.odb
-
 estimate_parasitics -global_routing
-puts [format "grt: before repair, setup %.1f ps, hold %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Hold repair on routed estimates
-# Setup repair at this size takes about half an hour a pass and is left to the routed database.
-global_route -start_incremental
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/5_global_congestion_repair.rpt
-estimate_parasitics -global_routing
+# Repair
+# Hold repair under incremental global routing had not finished its first pass after 16 minutes
+# at this size, and setup repair took 25 minutes at the tree stage, so both are left to an ECO on
+# the routed database.
 
 set report [open $out_dir/5_global_report.txt w]
 foreach {name value} [list \

@@ -1,6 +1,9 @@
 # Detailed routing
 source flow/platform.tcl
 
+# Detailed routing is most of the run time, so it takes twelve threads where other stages take eight.
+set_thread_count 12
+
 set out_dir $build_dir/route
 file mkdir $out_dir
 

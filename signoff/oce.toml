@@ -79,3 +79,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops take scan_en in synthesis and their chains are stitched in the layout"
+
+# scan lockup latch of chain 7, between its core and fabric flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the scan chain's lockup latch holds the last core flop's bit through the high phase of core_clk in shift"
