@@ -59,7 +59,7 @@ grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(BUILD)/5_global.odb,nice openroad -no_init -exit flow/grt.tcl)
 
 route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),$(BUILD)/5_route.odb,nice openroad -no_init -exit flow/route.tcl)
+	$(call run_stage,route,$(ROUTE_INPUTS),$(BUILD)/5_route.odb,MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/route.tcl)
 
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),$(BUILD)/6_final.odb,nice openroad -no_init -exit flow/final.tcl)
@@ -69,10 +69,10 @@ gds: final
 
 # The whole sign-off: every check of the sign-off command in both modes and every corner, then
 # the project's own checks of what it does not measure. Each part runs, and make fails at the end
-# if any of them failed.
+# if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: gds
 	@failed=""; \
-	signoff run signoff/oce.toml -j 8 || failed="$$failed signoff"; \
+	signoff run signoff/oce.toml -j 12 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for target in checks rules-report "scan-shift NETLIST=build/flow/6_final.v" clock-tree; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -254,3 +254,50 @@ The report prints the three counts as ``name count`` lines and exits non-zero un
 are zero. The padding costs about 8% of row length for a scan flop (two sites on a 25-site
 cell) and more for the small five-pin gates. The reserved tracks take a quarter of M7's signal capacity,
 which matters only for the clock trunks and the long nets between the walkers and the banks.
+
+Scan chains
+-----------
+
+Synthesis maps every flop to an SDFH scan flop, and the layout stitches them into eight chains
+after placement, so that each flop's scan input comes from a neighbour. ``flow/scan.tcl`` orders
+the flops along a serpentine of 10 um columns from the east edge to the west, alternately
+upward and downward, and cuts that order into eight chains whose lengths differ by at most one
+flop (2,302 or 2,301 of 18,411). Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``,
+both through a BUFx4 of their own beside the pin. The kit's scan flops have only an inverting
+output, so a chain inverts when its length is odd.
+
+The fabric-domain flops form the tail of chain 7, behind a lockup latch (DLLx1, open while
+``core_clk`` is low) after the last core flop. The latch holds the core flop's bit through the
+high phase, so the first fabric flop takes it on the same tester edge without a hold race
+between the two trees. Each synchronizer's first stage shifts straight into its own second
+stage, so no chain ends on a first stage and a first stage drives nothing but its second stage.
+The stitching writes the chain list beside the netlist, and the scan shift check reads it.
+
+Clock tree as built
+-------------------
+
+The first full pass uses the tree builder of OpenROAD with LVT BUFx4, BUFx8 and BUFx12, a root
+BUFx12 at the clock pin and sink clusters of at most 20 flops within 40 um. The SRAM clock pins
+are taken off the net before the tree is built and each gets a buffer of its own beside the pin,
+driven from the net above the nearest leaf buffer that clocks flops, so the SRAMs hang on the
+register tree. The nets from the root down to the level above the leaf drivers are then the
+trunks of the manufacturability rules and take M6 and M7.
+
+This tree misses the plan. The builder gives every clock gate a subtree of its own and balances
+the free flops against the gated ones with 67 delay buffers, so the tree is ten to thirteen
+buffers deep where the plan assumed a trunk and two leaf levels. Measured on the tree stage's
+database with estimated wires (run ``cts-1``), the insertion delay is 575 ps at the slow corner
+and 377 ps at the fast one, against the 350 ps limit, and the skew is 173 and 116 ps against
+80 ps. The SRAM clock pins are the latest sinks. The fix is the planned structure itself: an own
+trunk with the taps placed by the flow, the clock gates moved to the leaf level of each tap, and
+the tree builder run only below the taps.
+
+Routing
+-------
+
+Global routing keeps 10% of every layer from M2 to M7 free. At first it kept 40% of M2, 30% of
+M3 and 20% above, and 1,865 gcells overflowed, nearly all where a clock gate's output net climbs
+to its trunk layers, M6 and M7, beside the gate. The rip-up passes removed the overflow by
+detouring signal nets by up to 600 um, which cost 2 ns of setup slack. With 10% the overflow
+clears in 16 passes without detours. Detailed routing runs on M2 to M7 with the reserved M7
+tracks obstructed; M8 and M9 carry only the supply straps and pins.

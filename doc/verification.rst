@@ -181,3 +181,56 @@ when that distance is not below the bound, which is ``R*R + 1`` until five neigh
 and then the fifth one's ``d2``. A leaf counts when it is visited, and every valid point in it
 counts as scored. On the workload scene these figures match the reference model's measurement,
 3.51 leaves and 27.3 points per query.
+
+Checks of the layout
+--------------------
+
+The sign-off command judges the layout, its timing and its decks. A few limits of the
+specification lie outside what it measures, and the project checks those with scripts of its
+own in ``checks/``. Each prints its figure as a ``name value`` line and exits non-zero over its
+limit or when it cannot run, and each has a self-test that feeds it an input made bad on purpose
+and requires it to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Make target
+     - Limit
+     - Bad input of the self-test
+   * - SLVT share of the logic cells (taps, fill, decap and macros left out)
+     - ``check-slvt-share``
+     - 35%
+     - Every second LVT and RVT cell swapped to its SLVT twin (56.2%)
+   * - Utilization at the floorplan, cells and macros over the core
+     - ``check-utilization``
+     - 52%
+     - The lowest tenth of the core's rows removed (57.7%)
+   * - Four-state reset simulation of the netlist in Icarus: after both resets have acted,
+       ``query_ready``, ``insert_ready``, ``result_valid``, ``ahb_hreadyout`` and ``ahb_hresp``
+       are 0 or 1 at every edge of their clock for 600 core cycles, through an ID read, an
+       insert and a query
+     - ``check-reset-x``
+     - no unknown value
+     - The register of ``query_ready`` without its reset
+   * - Manufacturability rules on the routed database (``flow/rules.tcl``)
+     - ``rules-report``
+     - 0, 0 and 0
+     - An M7 supply strap on a reserved track; two padded cells abutting
+   * - Scan shift: a pseudo-random pattern through all eight chains in Verilator, each
+       returning at ``scan_out[i]`` after exactly its length, inverted when the length is odd
+     - ``scan-shift``
+     - every chain
+     - The scan inputs of two chains' middle flops crossed
+   * - Core clock insertion delay and skew over every register and SRAM clock pin, one corner a
+       session, from the extracted routed database
+     - ``clock-tree``
+     - 350 ps and 80 ps
+     - The leaf buffer with the most flops swapped to a slow delay cell
+
+The self-tests run with ``make checks-selftest``, ``make scan-shift-selftest`` and
+``make clock-tree-selftest``. The reset simulation uses the kit's Verilog models, which exist
+for the RVT cells only, under the LVT and SLVT names too; it starts from all-unknown state
+once, not from random states. The scan shift simulation has no delays, so it shows the chains'
+order, length and inversion but not the hold margin that the lockup latch exists for; the
+shift mode's timing in the sign-off command covers that.
