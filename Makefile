@@ -36,7 +36,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place scan cts grt route final gds signoff ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt route final gds picture signoff ci-flow check-floorplan
 
 all: place
 
@@ -66,6 +66,10 @@ final: route
 
 gds: final
 	$(call run_stage,gds,$(GDS_INPUTS),$(BUILD)/6_final.gds,nice $(PYTHON_EXE) flow/gds.py)
+
+# Layout picture of the final database, for the run records
+picture: gds
+	nice $(PYTHON_EXE) flow/picture.py $(BUILD)/6_final.def $(BUILD)/6_final.png
 
 # The whole sign-off: every check of the sign-off command in both modes and every corner, then
 # the project's own checks of what it does not measure. Each part runs, and make fails at the end
