@@ -280,8 +280,9 @@ The first full pass uses the tree builder of OpenROAD with LVT BUFx4, BUFx8 and 
 BUFx12 at the clock pin and sink clusters of at most 20 flops within 40 um. The SRAM clock pins
 are taken off the net before the tree is built and each gets a buffer of its own beside the pin,
 driven from the net above the nearest leaf buffer that clocks flops, so the SRAMs hang on the
-register tree. The nets from the root down to the level above the leaf drivers are then the
-trunks of the manufacturability rules and take M6 and M7.
+register tree. The rules script then marks the nets from the root down to the level above the
+leaf drivers as the trunks, but in this pass the global router gave the clock layer range to
+every clock net (see Routing below).
 
 This tree misses the plan. The builder gives every clock gate a subtree of its own and balances
 the free flops against the gated ones with 67 delay buffers, so the tree is ten to thirteen
@@ -296,8 +297,11 @@ Routing
 -------
 
 Global routing keeps 10% of every layer from M2 to M7 free. At first it kept 40% of M2, 30% of
-M3 and 20% above, and 1,865 gcells overflowed, nearly all where a clock gate's output net climbs
-to its trunk layers, M6 and M7, beside the gate. The rip-up passes removed the overflow by
+M3 and 20% above, and 1,865 gcells overflowed, nearly all beside clock gates. The global router
+takes every net of the clock network that the timer traces as a clock net and gives it the clock
+layer range, so the nets into and out of the clock gates climbed to M6 and M7 beside the gates,
+not only the trunks. The next pass gives the clock range M2 to M7 and puts the trunks on M6 and
+M7 by a rule of their own. The rip-up passes removed the overflow by
 detouring signal nets by up to 600 um, which cost 2 ns of setup slack. With 10% the overflow
 clears in 16 passes without detours. Detailed routing runs on M2 to M7 with the reserved M7
 tracks obstructed; M8 and M9 carry only the supply straps and pins.

@@ -91,7 +91,7 @@ Global routing (runs ``grt-try-a``, ``grt-try-b``, ``grt-1``)
 -------------------------------------------------------------
 
 The first global route kept 40% of M2, 30% of M3 and 20% of the layers above free. It needed
-30 rip-up passes to clear the overflow, and then read setup -2.2 ns at the slow corner, because
+30 rip-up passes to clear the overflow, and then read setup -2201 ps and hold -701 ps (run ``grt-0``), because
 the passes had detoured signal nets: one net of a distance unit, 100 um from driver to load, had
 716 um of route guides spread over the whole die width. Run ``grt-try-a`` repeated it with no
 rip-up passes to show where the first pass overflowed::
@@ -101,8 +101,8 @@ rip-up passes to show where the first pass overflowed::
    Total          7842199       2018582           25.74%            22 / 34 / 5949
 
 The report named 1,865 gcells, and 98.5% of their overflow (230,580 of 234,156 tracks) lay in
-gcells crossed by a clock net, mostly the output of a clock gate climbing to its trunk on M6 and
-M7 beside the gate, with usages of about 200 against capacities of 17 or 18. The picture shows
+gcells crossed by a clock net, mostly nets into and out of clock gates climbing to M6 and M7
+beside the gates, with usages of about 200 against capacities of 17 or 18 (see below). The picture shows
 them as the dark red runs in the logic band, with the macro row at the top:
 
 .. image:: grt_first_congestion.png
@@ -122,3 +122,70 @@ no detours, at setup -403 ps. The global routing stage (run ``grt-1``) uses that
 
 A hold repair under incremental global routing had not finished its first pass after 16 minutes,
 so the stage now ends after the route, and repair waits for the routed database.
+
+Detailed routing (run ``route-1``)
+----------------------------------
+
+The first start stopped at once on a deprecated option (``DRT-0509``, the layer range now comes
+from ``set_routing_layers``). The second, at twelve threads with the timing libraries loaded,
+was stopped 37 minutes into its first pass, at 55%, because it held 44 GB and was still
+growing::
+
+    Completing 50% with 31400 violations.
+    elapsed time = 00:22:37, memory = 41165.82 (MB).
+
+The third ran with two malloc arenas to cut the growth, but its pin access ran at about 40% of
+the former speed, and it was stopped too. The fourth, recorded here, runs without Liberty at
+eight threads and eight arenas, with a 24 GB swap file added to the machine as a guard. Its
+memory still grows with the routed share of the first pass, so the growth is the design's
+wiring and not the threads::
+
+    Completing 20% with 0 violations.
+    elapsed time = 00:09:34, memory = 30746.70 (MB).
+    Completing 70% with 31409 violations.
+    elapsed time = 00:56:42, memory = 41850.46 (MB).
+
+At the point recorded here the first pass was not finished, so there is no routed database.
+
+What was not run
+----------------
+
+Everything after detailed routing: the final views and fill, the GDS, the layout picture of the
+routed block, ``make signoff`` (the sign-off command in both modes at every corner and the own
+checks on the final views), the hold and setup ECO on the routed database, and the rules report
+on routed wires. IR drop and power come from those runs and are not known yet.
+
+Worst paths at global route
+---------------------------
+
+The global routing stage's own reports (``build/flow/route/5_global_setup.txt`` and
+``5_global_hold.txt``, functional mode, slow and fast corners loaded, wires estimated from the
+global routes) give the worst paths below. The worst setup path starts at a leaf bank's read data,
+whose SRAM clock buffer sits at the end of an 80 um wire from its driver, and loses 438 ps in the
+first gate behind the macro pin, which drives a long net::
+
+   110.0  525.8 ^ clkbuf_sram_6/Y (BUFx8_ASAP7_75t_L)
+   239.8  769.5 v u_bank[3].u_bank.u_leaf.u_macro/rd_out[3] (fakeram7_256x256)
+   438.0 1207.5 v _168290_/Y (AO22x1_ASAP7_75t_R)
+   ...
+    11.2 1773.8 v u_insert.u_request_gate.u_cell/ENA (ICGx1_ASAP7_75t_R)
+         -403.1   slack (VIOLATED)
+
+The worst hold path is a shift path between two stages of a distance unit. The capturing
+flops' clock gate, an ICGx1, takes 243 ps where the launching gate takes 36, and its subtree's
+root buffer 167 ps::
+
+    36.3  252.2 ^ u_bank[2].u_bank.u_distance.u_stage1_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+   243.4  489.4 ^ u_bank[2].u_bank.u_distance.u_stage2_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+   166.8  656.2 ^ clkbuf_0_u_bank[2].u_bank.u_distance.stage2_clock/Y (BUFx12_ASAP7_75t_L)
+          -259.8   slack (VIOLATED)
+
+Both point at the same fault as the first global route's congestion. The rules script marks
+only the trunk nets as clock nets, but the global router takes every net of the clock network
+that the timer traces (``[INFO GRT-0019] Found 2352 clock nets.``) as a clock net and gives it
+the clock layer range, M6 to M7. The leaf net ``clknet_leaf_11_core_clk``, whose loads include a
+clock gate, has 75 um of its guides on M6 and M7 and 4 um on each layer below. So the nets into
+and out of the clock gates climb to M6 and M7 beside the gates, where the weak ICGx1 outputs
+drive them. The next pass gives the clock range M2 to M7 and puts only the trunk nets on M6 and
+M7 by a rule of their own. The SRAM clock buffers should also sit where the
+flops that feed the SRAM are clocked, not at the end of a long wire.

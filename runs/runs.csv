@@ -6,3 +6,9 @@ repair-1,design repair only (no timing repair; ideal clocks),-452,-1095980,,,,19
 place-w4-1,detailed placement after timing repair (scan enable unbuffered),-14.9,-417,12.7,,,20499
 place-w4-2,detailed placement after timing repair (test pins timed at 560 ps),-58.1,-29210,12.6,,,20554
 place-w4-3,detailed placement after timing repair (test pins buffered and timed at 0 ps),-42.9,-13381,12.7,,,20538
+scan-1,scan stitching (eight chains; repair_design and legalization),,,,,,
+cts-1,clock tree with hold and setup repair (slow and fast corners; estimated wires),-105.0,-90831,-92.5,,,
+grt-0,global route at 40/30/20% adjustment after 30 rip-up passes (stopped in repair),-2201.3,,-701.0,0,,
+grt-try-a,global route at 40/30/20% adjustment with no rip-up passes (congestion picture),-186.9,-226245,,5949,,
+grt-try-b,global route at 10% adjustment (slow corner only),-403.1,-674822,,0,,
+grt-1,global route at 10% adjustment (stage of make grt; no repair),-403.1,-674822,-259.8,0,,

@@ -12,9 +12,10 @@ The picture is the timed placement of run `place-w4-3` (record in `runs/place_w4
 macro row along the north edge, with the walkers and control logic in the band below and the
 insert queue macro at the west end.
 
-**Status: not signed off.** The RTL, testbench, reference model, constraints and the flow
-through placement are in place. Clock tree, routing, GDS and the full sign-off run are not
-built yet, and the open items stand in `signoff/pending`.
+**Status: not signed off.** The first full pass is built: scan stitching, clock tree, global
+and detailed routing, fill and GDS, driven by `make` from committed files, with the RTL frozen
+at commit `6592c92` (record in `runs/rtl_freeze.rst`). Its figures and misses are in
+`runs/first_pass.rst`; the open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,14 +26,21 @@ built yet, and the open items stand in `signoff/pending`.
 | Walker-cycles per query, sustained | 48 | 62.5 (missed) | bench `test=workload`, commit `6592c92` |
 | Insert interval, sustained | 32 cycles | 32 | bench `test=workload`, commit `6592c92` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` with the bench of this README's commit |
-| Placed instances | about 50,000 | 155,864 before hold buffers and tree (missed) | run `place-w4-3` |
-| Utilization at floorplan | 52% | 51.9% | run `ci-3e4b164` |
-| Setup WNS at SS, placed (func) | 0 (first milestone: -62 ps) | -42.9 ps, TNS -13.4 ns, ideal clocks, estimated parasitics | run `place-w4-3` |
-| Hold at SS and FF | 0 | not measured | needs the clock tree |
-| Insertion delay, skew | 350 ps, 80 ps | not measured | needs the clock tree |
-| SLVT share | 35% | 12.4% of placed cells | run `place-w4-3` |
-| Static IR drop | 3% per rail | not measured | needs routing |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | not measured on a routed database | |
+| Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | `signoff run --only coverage`, RTL of commit `6592c92` |
+| Synthesized cells | 1.5 times the locked planned size (150,000) | 130,778 logic cells, 142,358 in all (pass) | `signoff run --only size` on the netlist of run `synth-w4` |
+| Placed instances | about 50,000 | 155,864 before the tree; 173,745 after the tree and 14,454 hold buffers (missed) | runs `place-w4-3`, `cts-1` |
+| Utilization at floorplan | 52% | 51.9% | `make check-utilization` on the floorplan of run `place-w4-3` |
+| Scan chains | eight, lengths within one flop | 2,302 or 2,301 flops; all eight shift correctly on the stitched placement | run `scan-1`, `make scan-shift` |
+| Setup WNS at SS (func) | 0 | -105.0 ps after the tree, estimated wires; -403.1 ps at global route (missed) | runs `cts-1`, `grt-1` |
+| Hold WNS (func, SS and FF) | 0 | -92.5 ps after the tree; -259.8 ps at global route (missed) | runs `cts-1`, `grt-1` |
+| Insertion delay at SS, FF, TT | 350 ps | 575, 377, 449 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
+| Skew at SS, FF, TT | 80 ps | 173, 116, 137 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
+| Global routing overflow | 0 | 0 | run `grt-1` |
+| SLVT share | 35% | 12.4% of logic cells | `make check-slvt-share` on run `place-w4-3` |
+| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the synthesized and stitched netlists |
+| Detailed routing, DRC, LVS, antennas | clean | not finished | see `runs/first_pass.rst` |
+| Static IR drop, power | 3% per rail | not measured | needs the routed database |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on placed databases; not measured on a routed one | `make rules-report` |
 
 ## Layout of the repository
 
@@ -63,28 +71,47 @@ also needs Rumur (Debian package `rumur`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: the model's self-tests, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
+| `make ci` | The test command: the model's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make place` | Synthesis, floorplan with power grid and rules, and placement with timing repair |
+| `make gds` | The stages after placement: `scan` (stitching), `cts` (tree, hold and setup repair), `grt` (global routing), `route` (detailed routing), `final` (fill and final views) and `gds` |
+| `make signoff` | `signoff run signoff/oce.toml` on the final database and GDS (both modes, every corner), then the project's own checks: `checks`, `rules-report`, `scan-shift` on the final netlist and `clock-tree`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make checks-selftest`, `make scan-shift-selftest`, `make clock-tree-selftest` | Each own check on an input made bad on purpose, which it must fail |
 | `make model` | The Murphi models (outside CI, about four minutes) |
 
-`build/` holds every result. `.ci/run` installs what CI needs and runs `make ci`.
+`build/` holds every result. Each stage keeps a SHA-256 of its inputs and runs again only when
+they change. `.ci/run` installs what CI needs and runs `make ci`.
+
+The detailed routing stage held 41 GB halfway through its first pass at eight threads, close
+to the 48 GB of the machine it ran on; the run in `runs/first_pass.rst` had a 24 GB swap file
+added to the machine as a guard. A smaller machine needs fewer threads or swap.
 
 ## What is open
 
+- Detailed routing of the first full pass did not finish within the session: at eight threads its
+  first pass had reached 70% after 57 minutes and held 42 GB. The final database, the GDS, every
+  layout, timing and deck check of the sign-off command and the own checks on the final views
+  are therefore not run, and `make signoff` has not run end to end. Each stands in
+  `signoff/pending`.
+- The clock tree misses both limits (575 ps of insertion and 173 ps of skew at the slow corner,
+  estimated wires). The tree builder gives every clock gate a subtree and balances the free flops
+  against them with delay buffers. The fix is the planned own trunk with the clock gates at the
+  leaf level of each tap (`doc/physical.rst`, Clock tree as built).
+- The global router gave all 2,352 clock nets the clock layer range M6 to M7, not only the
+  trunks that the rules script marks, so the nets beside the clock gates climb to M6 and M7.
+  That caused the first global route's congestion and the slowest clock gate outputs; the next
+  pass restricts only the trunks (`runs/first_pass.rst`, Worst paths at global route).
+- Setup slack is -403 ps and hold slack -260 ps at global route, with 3,729 hold endpoints left
+  after the tree stage's repair of 14,454 buffers. Repair waits for the routed database, as an
+  ECO stage.
 - The block is about three times its planned size: four walkers, the lowest legal setting,
-  give 142,000 cells after synthesis, against about 50,000 placed instances planned. A
-  smaller walker is the next architecture change.
+  give 142,000 cells after synthesis and 173,745 instances after the tree, against about 50,000
+  placed instances planned. A smaller walker is the next architecture change.
 - The sustained rate is 62.5 walker-cycles per query against 48, because successive queries
   wait for the same busy distance unit.
 - Three mutants survive in the general draw and get no test yet: the distance unit's
   empty-scan test (no input seems to reach it, not proved), the queue macro's write clock,
   and one walker's turn between its contexts, which changes only timing under load.
-- Placed setup slack at the slow corner is -42.9 ps after timing repair of the worst fifth of
-  the failing endpoints. The worst path is a leaf macro's read data into its distance unit,
-  timed on the typical-only macro model, so the figure is an estimate.
-- The clock tree, routing, GDS, the rules report on a routed
-  database, IR drop and every layout and timing check of the sign-off command have not run
-  yet. `signoff/pending` lists each with its reason, and `make signoff` does not exist yet.
+- The `core_clk` pin reaches 0.25 um below the die edge (GRT-0036); moving it reruns placement.
 - The CI's placement stage skips the timing-driven passes, which take over an hour at this
-  size; it judges constraints, legality and the floorplan, not slack.
+  size; it judges constraints, legality and the floorplan, not slack. CI takes about 33 minutes.
