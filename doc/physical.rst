@@ -245,8 +245,10 @@ Manufacturability rules
      - ``reserved_track_shapes``: M7 wires, vias, supply shapes and pins of the block that
        touch a reserved track
    * - Clock trunks on M6 and M7 apart from pin access
-     - Once the tree is built, the nets from the root to the level above the leaf drivers take
-       the clock layer range M6 to M7, and every other clock net is routed as a signal
+     - Once the tree is built, the nets from the root to the level above the leaf drivers are
+       marked as the clock nets. The global router, however, takes every net that the timer
+       traces as a clock net, so the flow now gives clock nets the signal range, and the trunks
+       wait for a rule of their own (see Routing)
      - ``trunk_wire_off_m6_m7``: trunk segments below M6 that leave the 1 um pin-access box of
        every pin on their net
 
@@ -297,11 +299,17 @@ Routing
 -------
 
 Global routing keeps 10% of every layer from M2 to M7 free. At first it kept 40% of M2, 30% of
-M3 and 20% above, and 1,865 gcells overflowed, nearly all beside clock gates. The global router
-takes every net of the clock network that the timer traces as a clock net and gives it the clock
-layer range, so the nets into and out of the clock gates climbed to M6 and M7 beside the gates,
-not only the trunks. The next pass gives the clock range M2 to M7 and puts the trunks on M6 and
-M7 by a rule of their own. The rip-up passes removed the overflow by
-detouring signal nets by up to 600 um, which cost 2 ns of setup slack. With 10% the overflow
-clears in 16 passes without detours. Detailed routing runs on M2 to M7 with the reserved M7
-tracks obstructed; M8 and M9 carry only the supply straps and pins.
+M3 and 20% above, and 1,865 gcells overflowed, nearly all beside clock gates. The rip-up passes
+removed the overflow by detouring signal nets by up to 600 um, which cost 2 ns of setup slack;
+with 10% the overflow cleared in 16 passes without detours.
+
+The overflow beside the clock gates has its own cause. The global router takes every net of the
+clock network that the timer traces as a clock net and gives it the clock layer range, so the
+nets into and out of the clock gates climbed to M6 and M7 beside the gates, not only the trunks.
+The global routing stage therefore gives clock nets the signal range M2 to M7, which clears the
+overflow in two passes and improves the estimated setup slack from -403 to -172 ps and the hold
+slack from -260 to -117 ps. The trunks then run wherever the router puts them, so the rules
+report's trunk count stays a miss until they get a rule of their own.
+
+Detailed routing runs on M2 to M7 with the reserved M7 tracks obstructed; M8 and M9 carry only
+the supply straps and pins.

@@ -18,11 +18,18 @@ set_kit_dont_use
 set rules_step setup
 source flow/rules.tcl
 
+# Clock nets as signals
+# The router takes every net that the timer traces as a clock net, not only the trunks that the
+# rules mark. With the clock range M6 to M7 the nets beside the 206 clock gates climbed there:
+# at the former adjustments 1,865 gcells overflowed at first, at 0.10 the overflow took 16 rip-up
+# passes to clear, and the gates' outputs slowed (setup -403.1 ps, hold -259.8 ps). With the
+# signal range two passes clear it (setup -171.8 ps, hold -117.1 ps at the estimated wires). The
+# trunks then need a rule of their own, and the rules report counts them.
+set_routing_layers -clock $min_signal_layer-$max_signal_layer
+
 # Layer adjustment
-# With 0.40, 0.30 and 0.20 on M2, M3 and above, 1,865 gcells overflowed at first, mostly where
-# a clock gate's output climbs to its trunk on M6 and M7, and the rip-up passes then detoured
-# signal nets by up to 600 um (setup -2.2 ns). With 0.10 the first pass overflows far less and
-# no net detours.
+# With 0.40, 0.30 and 0.20 on M2, M3 and above, the rip-up passes detoured signal nets by up to
+# 600 um (setup -2.2 ns). With 0.10 no net detours.
 set_global_routing_layer_adjustment M2-M7 0.10
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_global_congestion.rpt -verbose
 estimate_parasitics -global_routing

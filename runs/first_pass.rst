@@ -123,6 +123,28 @@ no detours, at setup -403 ps. The global routing stage (run ``grt-1``) uses that
 A hold repair under incremental global routing had not finished its first pass after 16 minutes,
 so the stage now ends after the route, and repair waits for the routed database.
 
+Clock nets on the signal range (runs ``grt-try-c``, ``grt-2``)
+--------------------------------------------------------------
+
+The worst paths of run ``grt-1`` (below) led to the router's treatment of clock nets. Run
+``grt-try-c`` gave clock nets the signal range M2 to M7 and otherwise repeated ``grt-1``; the
+global routing stage now does the same, and its run ``grt-2`` reads::
+
+   [INFO GRT-0102] Start extra iteration 2/30
+   [INFO GRT-0303] Global routing runtime = 00:00:56
+   M6             1416876        160329           11.32%             0 /  0 /  0
+   M7             1122795          1066            0.09%             0 /  0 /  0
+   grt: wns_ps -171.8
+   grt: tns_ps -206854.1
+   grt: hold_wns_ps -117.1
+   grt: hold_tns_ps -81045.1
+
+Two rip-up passes against sixteen, and the estimated setup and hold slacks improve by 231 and
+143 ps. The worst setup path is now inside a walker (``stage1_context`` into
+``stage2_near_square``), and the worst hold path is a leaf bank's held write word into its
+distance unit. M7 now carries almost nothing, so the trunks are not on M6 and M7 and the rules
+report will count them until they get a rule of their own.
+
 Detailed routing (run ``route-1``)
 ----------------------------------
 
@@ -145,7 +167,10 @@ wiring and not the threads::
     Completing 70% with 31409 violations.
     elapsed time = 00:56:42, memory = 41850.46 (MB).
 
-At the point recorded here the first pass was not finished, so there is no routed database.
+This run was stopped at 80% of its first pass (42,649 violations so far), when run
+``grt-try-c`` showed that the global routing it started from was the cause of the worst paths.
+Run ``route-2`` starts again from the global route of run ``grt-2``, with the same settings; it
+had not finished when this record was written, so there is no routed database.
 
 What was not run
 ----------------

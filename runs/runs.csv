@@ -12,3 +12,6 @@ grt-0,global route at 40/30/20% adjustment after 30 rip-up passes (stopped in re
 grt-try-a,global route at 40/30/20% adjustment with no rip-up passes (congestion picture),-186.9,-226245,,5949,,
 grt-try-b,global route at 10% adjustment (slow corner only),-403.1,-674822,,0,,
 grt-1,global route at 10% adjustment (stage of make grt; no repair),-403.1,-674822,-259.8,0,,
+grt-try-c,global route at 10% adjustment with clock nets on the signal range M2 to M7,-171.8,-206854,-117.1,0,,
+grt-2,global route at 10% adjustment with clock nets on the signal range (stage of make grt),-171.8,-206854,-117.1,0,,
+route-1,detailed route from grt-1 (stopped at 80% of the first pass; 42649 violations so far),,,,,,

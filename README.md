@@ -31,11 +31,11 @@ at commit `6592c92` (record in `runs/rtl_freeze.rst`). Its figures and misses ar
 | Placed instances | about 50,000 | 155,864 before the tree; 173,745 after the tree and 14,454 hold buffers (missed) | runs `place-w4-3`, `cts-1` |
 | Utilization at floorplan | 52% | 51.9% | `make check-utilization` on the floorplan of run `place-w4-3` |
 | Scan chains | eight, lengths within one flop | 2,302 or 2,301 flops; all eight shift correctly on the stitched placement | run `scan-1`, `make scan-shift` |
-| Setup WNS at SS (func) | 0 | -105.0 ps after the tree, estimated wires; -403.1 ps at global route (missed) | runs `cts-1`, `grt-1` |
-| Hold WNS (func, SS and FF) | 0 | -92.5 ps after the tree; -259.8 ps at global route (missed) | runs `cts-1`, `grt-1` |
+| Setup WNS at SS (func) | 0 | -105.0 ps after the tree, estimated wires; -171.8 ps at global route (missed) | runs `cts-1`, `grt-2` |
+| Hold WNS (func, SS and FF) | 0 | -92.5 ps after the tree; -117.1 ps at global route (missed) | runs `cts-1`, `grt-2` |
 | Insertion delay at SS, FF, TT | 350 ps | 575, 377, 449 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
 | Skew at SS, FF, TT | 80 ps | 173, 116, 137 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
-| Global routing overflow | 0 | 0 | run `grt-1` |
+| Global routing overflow | 0 | 0 after two rip-up passes | run `grt-2` |
 | SLVT share | 35% | 12.4% of logic cells | `make check-slvt-share` on run `place-w4-3` |
 | Reset X simulation | no unknown control output | pass | `make check-reset-x` on the synthesized and stitched netlists |
 | Detailed routing, DRC, LVS, antennas | clean | not finished | see `runs/first_pass.rst` |
@@ -89,7 +89,8 @@ added to the machine as a guard. A smaller machine needs fewer threads or swap.
 ## What is open
 
 - Detailed routing of the first full pass did not finish within the session: at eight threads its
-  first pass had reached 70% after 57 minutes and held 42 GB. The final database, the GDS, every
+  first pass reached 80% in about 70 minutes and held 42 GB, and was then restarted from the improved
+  global route. The final database, the GDS, every
   layout, timing and deck check of the sign-off command and the own checks on the final views
   are therefore not run, and `make signoff` has not run end to end. Each stands in
   `signoff/pending`.
@@ -98,12 +99,12 @@ added to the machine as a guard. A smaller machine needs fewer threads or swap.
   against them with delay buffers. The fix is the planned own trunk with the clock gates at the
   leaf level of each tap (`doc/physical.rst`, Clock tree as built).
 - The global router gave all 2,352 clock nets the clock layer range M6 to M7, not only the
-  trunks that the rules script marks, so the nets beside the clock gates climb to M6 and M7.
-  That caused the first global route's congestion and the slowest clock gate outputs; the next
-  pass restricts only the trunks (`runs/first_pass.rst`, Worst paths at global route).
-- Setup slack is -403 ps and hold slack -260 ps at global route, with 3,729 hold endpoints left
-  after the tree stage's repair of 14,454 buffers. Repair waits for the routed database, as an
-  ECO stage.
+  trunks that the rules script marks, so the nets beside the clock gates climbed to M6 and M7.
+  Clock nets now take the signal range (setup -172 ps and hold -117 ps at global route, against
+  -403 and -260 before), and the trunks are no longer on M6 and M7, which the rules report will
+  count until they get a rule of their own (`runs/first_pass.rst`).
+- Setup and hold slack are still negative at global route, with the hold misses mostly at the
+  leaf banks' write data and shift paths. Repair waits for the routed database, as an ECO stage.
 - The block is about three times its planned size: four walkers, the lowest legal setting,
   give 142,000 cells after synthesis and 173,745 instances after the tree, against about 50,000
   placed instances planned. A smaller walker is the next architecture change.
