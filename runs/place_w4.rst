@@ -21,7 +21,7 @@ loaded, since placement repairs setup alone. A trial on the six-walker netlist a
 
 so each unstitched SI now takes its own flop's QN until the chains are stitched.
 
-The first timed run met the milestone::
+The first timed run came within 15 ps of closing setup::
 
    wns_slow_ps -14.9
    tns_slow_ps -417.3

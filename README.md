@@ -8,14 +8,17 @@ edge, results on the east and an AHB-Lite slave for configuration on the south.
 
 ![placed layout](runs/place_w4.png)
 
-The picture is the timed placement of run `place-w4-3` (record in `runs/place_w4.rst`): the
+The picture is the timed placement of run `place-w4-3` (run record "Timed placement at four walkers"): the
 macro row along the north edge, with the walkers and control logic in the band below and the
 insert queue macro at the west end.
 
-**Status: not signed off.** The first full pass is built: scan stitching, clock tree, global
-and detailed routing, fill and GDS, driven by `make` from committed files, with the RTL frozen
-at commit `6592c92` (record in `runs/rtl_freeze.rst`). Its figures and misses are in
-`runs/first_pass.rst`; the open items stand in `signoff/pending`.
+**Status: not signed off.** The stages of the first full pass are in place: scan stitching,
+clock tree with repair, global and detailed routing, fill, GDS and `make signoff`, driven by
+`make` from committed files, with the RTL frozen at commit `6592c92` (run record "RTL
+freeze"). They have run through global routing; detailed routing had not finished when this
+README was written, so the fill, the GDS and the sign-off of the layout have not run.
+The figures and misses are in the run record "First full pass", and the open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -38,9 +41,9 @@ at commit `6592c92` (record in `runs/rtl_freeze.rst`). Its figures and misses ar
 | Global routing overflow | 0 | 0 after two rip-up passes | run `grt-2` |
 | SLVT share | 35% | 12.4% of logic cells | `make check-slvt-share` on run `place-w4-3` |
 | Reset X simulation | no unknown control output | pass | `make check-reset-x` on the synthesized and stitched netlists |
-| Detailed routing, DRC, LVS, antennas | clean | not finished | see `runs/first_pass.rst` |
+| Detailed routing, DRC, LVS, antennas | clean | not finished | run record "First full pass", Detailed routing |
 | Static IR drop, power | 3% per rail | not measured | needs the routed database |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on placed databases; not measured on a routed one | `make rules-report` |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on the timed placement of run `place-w4-3`; not measured on a routed database | `make rules-report` |
 
 ## Layout of the repository
 
@@ -50,7 +53,8 @@ at commit `6592c92` (record in `runs/rtl_freeze.rst`). Its figures and misses ar
 | `sram/` | The project's own models of the three macro kinds |
 | `tb/` | The self-checking top-level testbench |
 | `model/` | The reference model, the workload scene, and the Murphi models of the insert protocol |
-| `flow/` | Constraints by mode, and the Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Constraints by mode, and the Yosys, OpenROAD and KLayout scripts, one per stage |
+| `checks/` | The project's own checks of the limits that the sign-off command does not measure, with their self-tests |
 | `signoff/` | The sign-off configuration, the locked limits and the open items |
 | `doc/` | The specification and the integration documents |
 | `runs/` | The table of runs and a record of each run that decided something |
@@ -83,7 +87,7 @@ also needs Rumur (Debian package `rumur`).
 they change. `.ci/run` installs what CI needs and runs `make ci`.
 
 The detailed routing stage held 41 GB halfway through its first pass at eight threads, close
-to the 48 GB of the machine it ran on; the run in `runs/first_pass.rst` had a 24 GB swap file
+to the 48 GB of the machine it ran on; the run of the record "First full pass" had a 24 GB swap file
 added to the machine as a guard. A smaller machine needs fewer threads or swap.
 
 ## What is open
@@ -97,12 +101,12 @@ added to the machine as a guard. A smaller machine needs fewer threads or swap.
 - The clock tree misses both limits (575 ps of insertion and 173 ps of skew at the slow corner,
   estimated wires). The tree builder gives every clock gate a subtree and balances the free flops
   against them with delay buffers. The fix is the planned own trunk with the clock gates at the
-  leaf level of each tap (`doc/physical.rst`, Clock tree as built).
+  leaf level of each tap (physical plan, Clock tree as built).
 - The global router gave all 2,352 clock nets the clock layer range M6 to M7, not only the
   trunks that the rules script marks, so the nets beside the clock gates climbed to M6 and M7.
   Clock nets now take the signal range (setup -172 ps and hold -117 ps at global route, against
   -403 and -260 before), and the trunks are no longer on M6 and M7, which the rules report will
-  count until they get a rule of their own (`runs/first_pass.rst`).
+  count until they get a rule of their own (run record "First full pass").
 - Setup and hold slack are still negative at global route, with the hold misses mostly at the
   leaf banks' write data and shift paths. Repair waits for the routed database, as an ECO stage.
 - The block is about three times its planned size: four walkers, the lowest legal setting,
