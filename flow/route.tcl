@@ -22,7 +22,9 @@ if {![grt::have_routes]} {
 }
 # The first pass takes about two hours at this size and the second as long again (run route-2),
 # so the router stops after its first pass and what it leaves stands in its violation report
-# (5_route_drc.rpt), counted by the sign-off. Later passes wait for a smaller design.
-detailed_route -output_drc $out_dir/5_route_drc.rpt -droute_end_iter 1 -verbose 1
+# (5_route_drc.rpt), counted by the sign-off. The router counts passes from zero and stops once
+# the pass number exceeds -droute_end_iter, so 0 runs the first pass only (1 ran two, run
+# route-3). Later passes wait for a smaller design.
+detailed_route -output_drc $out_dir/5_route_drc.rpt -droute_end_iter 0 -verbose 1
 check_antennas -report_file $out_dir/5_route_antennas.txt
 write_db $build_dir/5_route.odb
