@@ -73,10 +73,11 @@ picture: gds
 
 # The whole sign-off: every check of the sign-off command in both modes and every corner, then
 # the project's own checks of what it does not measure. Each part runs, and make fails at the end
-# if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# if any of them failed. SIGNOFF_ARGS=--record renews runs/signoff.csv. Eight jobs leave memory
+# for the timing and layout sessions on the full design, each of which loads every instance.
 signoff: gds
 	@failed=""; \
-	signoff run signoff/oce.toml -j 12 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/oce.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for target in checks rules-report "scan-shift NETLIST=build/flow/6_final.v" clock-tree; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \

@@ -1,5 +1,7 @@
 include = "signoff/oce.limits.toml"
 design = "design.json"
+# 173,745 instances: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/synth/synth.v"
