@@ -85,19 +85,25 @@ are numbered as in the design review.
      - 1, 2, 12
    * - ``+test=latency +seed=1``
      - Queries in a leaf of eight points whose search needs no other leaf, each sent alone to
-       an idle map with ``result_ready`` high. It prints ``query_latency_cycles``, the worst
+       an idle map with ``result_ready`` high. Each must deliver its last beat within the 44
+       cycles of the interface document, and the run prints ``query_latency_cycles``, the worst
        count of cycles from the query's handshake to its last beat's handshake. Then a full
        leaf whose fifth-nearest point is 400 mm from the query, while the three face
-       neighbours in its level-7 node hold eight points each, 600 mm away and so pruned.
-       Twice ``WALKERS`` such queries are sent one at a time to an idle map, and each must
-       deliver its last beat within the 44 cycles of the interface document, because its
-       exact pruned search needs no other leaf (the bench's own search confirms one leaf).
+       neighbours in its level-7 node hold eight points each, 600 mm away and so pruned, and
+       one point sits in another octant of the root, beyond the radius.
+       Twice ``WALKERS`` such queries are sent one at a time to an idle map, and each is held
+       to the same bound, because its exact pruned search needs no other leaf (the bench's own search confirms one leaf).
        A burst of twice ``WALKERS`` queries, enough for both contexts of every walker, follows.
        Last come plane probes, a single point straight across a leaf face or the window's
        mid-plane along each axis, at distances of 4 to 1,000 mm, queried with the radius
        equal to that distance, ``WALKERS`` times alone and then twice ``WALKERS`` at once. Each
        must return the point at ``d2 = R*R``, so an octant's distance that comes out even
-       slightly too large shows as a missing neighbour.
+       slightly too large shows as a missing neighbour. The run ends with level planes. For
+       each node level from the root to level 7, a query sits 0 or 1 mm from the mid-plane of
+       a node at that level, its own leaf holds one point 999 mm away, and five points lie 2
+       to 6 mm away across the plane. The search must come back to that node after its first
+       descent to find them. Each query is sent ``WALKERS`` times alone and then twice
+       ``WALKERS`` at once, so every context of every walker backtracks at every level.
      - 3
    * - ``+test=backpressure +seed=3``
      - Queries and inserts flow while ``result_ready`` is random at 50%, then in one-cycle

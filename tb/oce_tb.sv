@@ -922,6 +922,9 @@ module oce_tb;
       wait_cycles(200);
       traffic.send_query(q[0], q[1], q[2]);
       drain_streams(2000);
+      if (last_latency > LATENCY_BOUND)
+        fail($sformatf("query at (%0d, %0d, %0d) needing only its own leaf took %0d cycles, more than %0d", q[0], q[1],
+                       q[2], last_latency, LATENCY_BOUND));
       if (last_latency > worst)
         worst = last_latency;
     end
@@ -929,6 +932,7 @@ module oce_tb;
     $display("FIGURE query_latency_cycles %0d", worst);
     test_pruned_octants();
     test_plane_probes();
+    test_level_planes();
   endtask
 
   // one query alone on an idle map, held to the interface document's latency bound
@@ -968,6 +972,9 @@ module oce_tb;
         traffic.send_insert(p[0], p[1], p[2]);
       end
     end
+
+    // another root octant holds a point beyond the radius, so that the root has octants left to prune
+    traffic.send_insert(250000, 250000, 250000);
     quiesce();
     check_counters();
 
@@ -1031,6 +1038,64 @@ module oce_tb;
         end
     end
     set_radius(65535);
+    check_counters();
+  endtask
+
+  // The five nearest points lie just across the mid-plane of a node at level L, and the query's own
+  // leaf holds one farther point, so the search must come back to that node after its first descent.
+  function automatic void level_plane_place(int level, output int axis, output int plane, output int q[3]);
+    int other;
+    axis = level % 3;
+    plane = (2 * ((5 * level) % (1 << level)) + 1) << (17 - level);
+    other = 20000 + 30000 * level;
+    q = '{other, other, other};
+    q[axis] = (level % 2 == 0) ? plane - 1 : plane;
+  endfunction
+
+  task automatic test_level_planes();
+    int walkers;
+    read_walkers(walkers);
+    map_clear(0, 0, 0);
+    for (int level = 0; level < 8; level++) begin
+      int axis;
+      int plane;
+      int q[3];
+      int side;
+      level_plane_place(level, axis, plane, q);
+      side = (level % 2 == 0) ? 1 : -1;
+      begin
+        int p[3];
+        p = q;
+        p[axis] = q[axis] - 999 * side;
+        traffic.send_insert(p[0], p[1], p[2]);
+      end
+      for (int i = 0; i < 5; i++) begin
+        int p[3];
+        p = q;
+        p[axis] = q[axis] + (2 + i) * side;
+        traffic.send_insert(p[0], p[1], p[2]);
+      end
+    end
+    quiesce();
+    check_counters();
+    if (model.counter_exact[COUNT_DROP_SPACE] != 0)
+      fail("bench: level plane points dropped");
+
+    // each level WALKERS times alone, then twice WALKERS at once, so that every context backtracks there
+    for (int level = 0; level < 8; level++) begin
+      int axis;
+      int plane;
+      int q[3];
+      level_plane_place(level, axis, plane, q);
+      for (int i = 0; i < walkers; i++) begin
+        wait_cycles(20);
+        traffic.send_query(q[0], q[1], q[2]);
+        drain_streams(2000);
+      end
+      for (int i = 0; i < 2 * walkers; i++)
+        traffic.send_query(q[0], q[1], q[2]);
+      drain_streams(4000);
+    end
     check_counters();
   endtask
 
