@@ -319,6 +319,8 @@ routing stage therefore keeps 30% of M2 and 20% of M3 free as well (run ``grt-3`
 falls by 15% and M5's doubles, still without overflow after two passes, at -162.3 ps of
 estimated setup slack, and the router's first pass from it (run ``route-3``) left 62,667
 violations in 1 hour 47 minutes. The second pass of ``route-2`` ran at the same speed as the
-first, so the detailed routing stage is bounded; its setting, ``-droute_end_iter 1``, gives two
-passes where its comment says one, which stands as an open item until the stage next changes. The
-passes that clean the wiring wait for a smaller design (the size is three times the plan).
+first, so the detailed routing stage stops after the router's 0th pass (``-droute_end_iter 0``;
+1 gave two passes). That single pass (run ``route-4``) leaves the same 62,667 violations, which
+the sign-off sees as 45,292 router markers, 7,244 shorts in its trace and 3,495 shorts in the GDS
+(run ``signoff-1``). The passes that clean the wiring wait for a smaller design (the size is three
+times the plan).

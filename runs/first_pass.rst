@@ -208,8 +208,9 @@ violations than that of ``route-2``, in about the same time::
     [INFO DRT-0195] Start 1st optimization iteration.
 
 The setting was meant to stop the router after its first pass, but it counts from the 0th, so a
-second pass followed, and it was still running when this record was written. The stage's
-comment says one pass; both are corrected with the stage's next change.
+second pass followed, which ended with the machine before it finished. The stage now gives
+``-droute_end_iter 0``; run ``route-4`` (record "Detailed routing and the first whole sign-off")
+is its single pass.
 
 Logic checks on the tree stage's netlist (run ``logic-probe-1``)
 ----------------------------------------------------------------
@@ -264,12 +265,8 @@ command's own lines::
 What was not run
 ----------------
 
-Everything after detailed routing: the final views and fill, the GDS, the layout picture of the
-routed block, ``make signoff`` (the sign-off command in both modes at every corner and the own
-checks on the final views), the hold and setup ECO on the routed database, and the rules report
-on routed wires. IR drop and power come from those runs and are not known yet. The logic checks
-ran on the tree stage's netlist only (run ``logic-probe-1``); the timing, deck and power checks of
-the sign-off command have not run on any routed database.
+Everything after detailed routing stands in the record "Detailed routing and the first whole
+sign-off" (runs ``route-4`` and ``signoff-1``).
 
 Worst paths at global route
 ---------------------------

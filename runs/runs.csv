@@ -17,4 +17,6 @@ grt-2,global route at 10% adjustment with clock nets on the signal range (stage 
 route-1,detailed route from grt-1 (stopped at 80% of the first pass; 42649 violations so far),,,,,,
 route-2,detailed route from grt-2 at eight threads (first pass 1 h 56 min; 47.8 GB peak; stopped 11% into the second pass),,,,,77128,
 grt-3,global route with 30% of M2 and 20% of M3 free and 10% above (stage of make grt),-162.3,-191575,-119.8,0,,
-route-3,detailed route from grt-3 at eight threads (first pass 1 h 47 min; 47.8 GB peak; second pass running at the record),,,,,62667,
+route-3,detailed route from grt-3 at eight threads (first pass 1 h 47 min; 47.8 GB peak; second pass ended with the machine),,,,,62667,
+route-4,detailed route from grt-3 at eight threads, one pass (1 h 52 min; 47.8 GB peak),,,,,62667,
+signoff-1,make signoff on route-4 (functional SS setup; functional SS hold; shift hold -362.8 ps; router checker markers),-233.5,-216100,-99.0,,45292,22066

@@ -6,46 +6,48 @@ five-nearest-neighbour queries against it while new points are inserted, at 800 
 ASAP7. The top level is `oce`, implemented flat, with query and insert streams on the west
 edge, results on the east and an AHB-Lite slave for configuration on the south.
 
-![placed layout](runs/place_w4.png)
+![routed layout](runs/route4_final.png)
 
-The picture is the timed placement of run `place-w4-3` (run record "Timed placement at four walkers"): the
-macro row along the north edge, with the walkers and control logic in the band below and the
-insert queue macro at the west end.
+The picture is the final layout of run `route-4` (run record "Detailed routing and the first
+whole sign-off"): the macro row along the north edge, the logic band below it, the insert queue
+macro at the west end.
 
-**Status: not signed off.** The stages of the first full pass are in place: scan stitching,
-clock tree with repair, global and detailed routing, fill, GDS and `make signoff`, driven by
-`make` from committed files, with the RTL frozen at commit `6592c92` (run record "RTL
-freeze"). They have run through global routing and the first pass of detailed routing; the
-router's second pass was still running when this README was written, so the fill, the GDS and
-the sign-off of the layout have not run, and `make signoff` has not run end to end. The logic
-checks of the sign-off command ran on the tree stage's netlist.
-The figures and misses are in the run record "First full pass", and the open items stand in
-`signoff/pending`.
+**Status: not signed off.** The first full pass has run end to end: synthesis, floorplan,
+placement, scan stitching, clock tree with repair, global routing, one pass of detailed routing,
+fill, GDS, and `make signoff` with the sign-off command in both modes at every corner (run
+`signoff-1`, a clean clone of commit `2d5f340` whose build cache kept the stages up to global
+routing by their input stamps). The RTL is frozen at commit `6592c92` (run record "RTL freeze").
+The verdict of `signoff-1` is SIGNOFF FAIL. The block misses timing, routing, DRC, LVS (router
+shorts), IR drop, slew and the RTL comparison, each listed with its figure in `signoff/pending`.
+Fifteen further checks failed only because the pending list still held rows written before the
+final views existed; they pass on the final views, and those rows are gone now. No ECO has run
+on the routed database.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 15 of 15 items pass | `make bench`, commit `6592c92` |
+| Bench runs (RTL) | all pass | 15 of 15 items pass | run `signoff-1`, commit `2d5f340` |
 | Query latency, uncontended | 44 cycles | 44 | bench `test=latency`, commit `6592c92` |
 | Walker-cycles per query, sustained | 48 | 62.5 (missed) | bench `test=workload`, commit `6592c92` |
 | Insert interval, sustained | 32 cycles | 32 | bench `test=workload`, commit `6592c92` |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `make mutants` with the bench of this README's commit |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 (one by a hung bench); three survive in each draw | run `signoff-1`, commit `2d5f340` |
 | Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | `signoff run --only coverage`, RTL of commit `6592c92` |
 | Synthesized cells | 1.5 times the locked planned size (150,000) | 130,778 logic cells, 142,358 in all (pass) | `signoff run --only size` on the netlist of run `synth-w4` |
 | Placed instances | about 50,000 | 155,864 before the tree; 173,745 after the tree and 14,454 hold buffers (missed) | runs `place-w4-3`, `cts-1` |
 | Utilization at floorplan | 52% | 51.9% | `make check-utilization` on the floorplan of run `place-w4-3` |
 | Scan chains | eight, lengths within one flop | 2,302 or 2,301 flops; all eight shift correctly on the stitched placement | run `scan-1`, `make scan-shift` |
-| Setup WNS at SS (func) | 0 | -105.0 ps after the tree, estimated wires; -162.3 ps at global route (missed) | runs `cts-1`, `grt-3` |
-| Hold WNS (func, SS and FF) | 0 | -92.5 ps after the tree; -119.8 ps at global route (missed) | runs `cts-1`, `grt-3` |
+| Setup WNS at SS (func) | 0 | -233.5 ps on the routed database, 5,375 of 38,427 endpoints (missed); -162.3 ps at global route | runs `signoff-1`, `grt-3` |
+| Hold WNS (func and shift, SS, TT, FF) | 0 | func -99.0 ps (SS), -90.1 ps (FF); shift -362.8 ps (SS), from the fabric tree's 430 ps shorter insertion (missed) | run `signoff-1` |
 | Insertion delay at SS, FF, TT | 350 ps | 575, 377, 449 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
 | Skew at SS, FF, TT | 80 ps | 173, 116, 137 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
 | Global routing overflow | 0 | 0 after two rip-up passes | run `grt-3` |
 | SLVT share | 35% | 12.4% of logic cells | `make check-slvt-share` on run `place-w4-3` |
 | Reset X simulation | no unknown control output | pass | `make check-reset-x` on the synthesized and stitched netlists |
-| Detailed routing, DRC, LVS, antennas | clean | 62,667 router violations after the first pass; later passes, DRC, LVS and antennas not run | run `route-3` |
-| Logic checks on the tree stage's netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros pass; rtl fails (12,162 of 16,101 registers, naming in synthesis) | run record "First full pass", run `logic-probe-1` |
-| Static IR drop, power | 3% per rail | not measured | needs the routed database |
+| Detailed routing, DRC, LVS, antennas | clean | 62,667 router violations after one pass; DRC 1,314 judged markers on 141 of 704 windows; LVS 3,495 shorts, no opens; antennas pass (the kit has no rules) (missed) | runs `route-4`, `signoff-1` |
+| Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass; rtl fails (12,162 of 16,101 registers, naming in synthesis) | run `signoff-1` |
+| Static IR drop | 3% per rail | 3.39% VDD, 3.11% VSS, worst at the insert queue macro (missed) | run `signoff-1` |
+| Slew | 320 ps data, 60 ps clock | 654.7 ps on scan enable pins (3,182 pins at SS); 106.4 ps on 41 clock pins at TT (missed) | run `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on the timed placement of run `place-w4-3`; not measured on a routed database | `make rules-report` |
 
 ## Layout of the repository
@@ -96,14 +98,23 @@ as a guard. A smaller machine needs fewer threads or more swap.
 
 ## What is open
 
-- Detailed routing of the first full pass did not finish within the session. Each pass takes
-  about two hours at eight threads and 47.8 GB; the first pass from the current global route left
-  62,667 violations (run `route-3`, 19% fewer than from the former global route, whose violations
-  were 64% on M2). The final database, the GDS, every layout, timing and deck check of the
-  sign-off command and the own checks on the final views are therefore not run, and `make
-  signoff` has not run end to end. Each stands in `signoff/pending`. The routing stage's setting
-  gives two passes where its comment says one.
-- The sign-off command's RTL comparison fails on the tree stage's netlist: synthesis widens ten
+- Detailed routing stops after one pass of about two hours at eight threads and 47.8 GB, and
+  leaves 62,667 violations (run `route-4`), 62% of the listed ones on M2. They give the 3,495
+  shorts of LVS (one between VDD and VSS) and the DRC markers (1,314 judged on the windows
+  drawn). More passes, or a smaller design, are needed before anything else at the layout.
+- Setup misses by 233.5 ps on the routed database and functional hold by 99.0 ps; no ECO on the
+  routed database has run yet. In shift mode, where the tester drives both clocks from one
+  source, the `fabric_clk` tree's insertion is about 430 ps below `core_clk`'s, so paths from
+  fabric flops into the core domain miss hold by up to 362.8 ps. The fabric tree needs balancing
+  against a shorter core tree.
+- The scan enable net reaches the walker stacks' flops with 655 ps of slew (3,182 pins over the
+  320 ps limit at SS): repair does not buffer it, since the flow leaves it free.
+- Static IR drop is 3.39% on VDD and 3.11% on VSS against 3%, worst at the insert queue macro
+  at the west end, below the macro row.
+- Run `signoff-1` failed fifteen checks only on pending rows written before the final views
+  existed; the rows are removed, and the next whole run is to show the pending list and the
+  failures agreeing.
+- The sign-off command's RTL comparison fails on the final netlist, as on the tree stage's: synthesis widens ten
   register arrays as memories and names about 2,500 flops after the wrong RTL bit. Mapping the
   arrays before generic synthesis names them right on the modules tried, and reruns every stage.
 - The functional constraints time `scan_out[7]` against `core_clk`, though a fabric flop launches
@@ -117,16 +128,20 @@ as a guard. A smaller machine needs fewer threads or more swap.
   Clock nets now take the signal range (setup -172 ps and hold -117 ps at global route, against
   -403 and -260 before), and the trunks are no longer on M6 and M7, which the rules report will
   count until they get a rule of their own (run record "First full pass").
-- Setup and hold slack are still negative at global route, with the hold misses mostly at the
-  leaf banks' write data and shift paths. Repair waits for the routed database, as an ECO stage.
 - The block is about three times its planned size: four walkers, the lowest legal setting,
   give 142,000 cells after synthesis and 173,745 instances after the tree, against about 50,000
   placed instances planned. A smaller walker is the next architecture change.
 - The sustained rate is 62.5 walker-cycles per query against 48, because successive queries
   wait for the same busy distance unit.
-- Three mutants survive in the general draw and get no test yet: the distance unit's
-  empty-scan test (no input seems to reach it, not proved), the queue macro's write clock,
-  and one walker's turn between its contexts, which changes only timing under load.
+- Three mutants survive in each draw (run `signoff-1`). In the general draw: the distance
+  unit's empty-scan term (a leaf is written before its node's mask, and nothing removes points,
+  so no empty leaf seems to reach the scan; not proved), the queue macro's inverted write clock
+  (the write moves half a cycle, and no read meets a write on one address at one edge), and one
+  walker's turn between its contexts (latency with two queries in a walker, which has no stated
+  bound). In the control draw: a crossbar grant term that changes only timing and the order of
+  tied points, which the interface leaves free, and two lost stack clears at levels 5 and 7,
+  whose stale entries are dead once the search moves up. The latency run now catches the fourth
+  control survivor of the earlier run, an inverted root-level stack write.
 - The `core_clk` pin reaches 0.25 um below the die edge (GRT-0036); moving it reruns placement.
 - The CI's placement stage skips the timing-driven passes, which take over an hour at this
-  size; it judges constraints, legality and the floorplan, not slack. CI takes about 33 minutes.
+  size; it judges constraints, legality and the floorplan, not slack. CI took 40 minutes on five cores with an empty HOME at commit `2d5f340`.
