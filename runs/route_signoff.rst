@@ -113,10 +113,19 @@ After the sign-off command, ``make signoff`` ran the project's own checks on the
   in its walk over routed wires, which had never run on a routed database. Its fix is in the
   rules script that the floorplan, placement and global routing stages read, so it waits for the
   next pass; until then routed trunks and reserved tracks are not counted.
-SCAN_AND_CLOCK
+- ``scan-shift``: pass on the final netlist, all eight chains (2,302 or 2,301 flops) in 4,861
+  cycles.
+- ``clock-tree``: fails, with wires extracted from the routed database. Insertion 585.1, 397.6
+  and 465.2 ps and skew 139.1, 100.0 and 113.2 ps at the slow, fast and typical corners, against
+  350 ps and 80 ps (after the tree, with estimated wires, 575, 377 and 449 ps and 173, 116 and
+  137 ps).
+
+``make signoff`` ended with ``signoff: failed: signoff rules-report clock-tree``.
 
 What was not run
 ----------------
 
 No ECO has run on the routed database, and the router ran one pass only. No second whole run
-has checked the pending list as it now stands.
+has checked the pending list as it now stands; a partial run on the same views
+(``signoff run --only structure,antenna,placement``, run ``pendcheck-1``) passed structure and
+placement and found antenna not applicable, with the rows removed.

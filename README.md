@@ -17,7 +17,8 @@ placement, scan stitching, clock tree with repair, global routing, one pass of d
 fill, GDS, and `make signoff` with the sign-off command in both modes at every corner (run
 `signoff-1`, a clean clone of commit `2d5f340` whose build cache kept the stages up to global
 routing by their input stamps). The RTL is frozen at commit `6592c92` (run record "RTL freeze").
-The verdict of `signoff-1` is SIGNOFF FAIL. The block misses timing, routing, DRC, LVS (router
+The verdict of `signoff-1` is SIGNOFF FAIL, and `make signoff` ended with `signoff: failed:
+signoff rules-report clock-tree`. The block misses timing, routing, DRC, LVS (router
 shorts), IR drop, slew and the RTL comparison, each listed with its figure in `signoff/pending`.
 Fifteen further checks failed only because the pending list still held rows written before the
 final views existed; they pass on the final views, and those rows are gone now. No ECO has run
@@ -36,19 +37,19 @@ on the routed database.
 | Synthesized cells | 1.5 times the locked planned size (150,000) | 130,778 logic cells, 142,358 in all (pass) | `signoff run --only size` on the netlist of run `synth-w4` |
 | Placed instances | about 50,000 | 155,864 before the tree; 173,745 after the tree and 14,454 hold buffers (missed) | runs `place-w4-3`, `cts-1` |
 | Utilization at floorplan | 52% | 51.9% | `make check-utilization` on the floorplan of run `place-w4-3` |
-| Scan chains | eight, lengths within one flop | 2,302 or 2,301 flops; all eight shift correctly on the stitched placement | run `scan-1`, `make scan-shift` |
+| Scan chains | eight, lengths within one flop | 2,302 or 2,301 flops; all eight shift correctly on the final netlist | run `scan-1`; `make scan-shift` in run `signoff-1` |
 | Setup WNS at SS (func) | 0 | -233.5 ps on the routed database, 5,375 of 38,427 endpoints (missed); -162.3 ps at global route | runs `signoff-1`, `grt-3` |
 | Hold WNS (func and shift, SS, TT, FF) | 0 | func -99.0 ps (SS), -90.1 ps (FF); shift -362.8 ps (SS), from the fabric tree's 430 ps shorter insertion (missed) | run `signoff-1` |
-| Insertion delay at SS, FF, TT | 350 ps | 575, 377, 449 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
-| Skew at SS, FF, TT | 80 ps | 173, 116, 137 ps, estimated wires (missed) | `checks/clock_tree.tcl` on run `cts-1` |
+| Insertion delay at SS, FF, TT | 350 ps | 585.1, 397.6, 465.2 ps, extracted wires (missed) | `make clock-tree` in run `signoff-1` |
+| Skew at SS, FF, TT | 80 ps | 139.1, 100.0, 113.2 ps, extracted wires (missed) | `make clock-tree` in run `signoff-1` |
 | Global routing overflow | 0 | 0 after two rip-up passes | run `grt-3` |
 | SLVT share | 35% | 12.4% of logic cells | `make check-slvt-share` on run `place-w4-3` |
-| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the synthesized and stitched netlists |
+| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist in run `signoff-1` |
 | Detailed routing, DRC, LVS, antennas | clean | 62,667 router violations after one pass; DRC 1,314 judged markers on 141 of 704 windows; LVS 3,495 shorts, no opens; antennas pass (the kit has no rules) (missed) | runs `route-4`, `signoff-1` |
 | Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass; rtl fails (12,162 of 16,101 registers, naming in synthesis) | run `signoff-1` |
 | Static IR drop | 3% per rail | 3.39% VDD, 3.11% VSS, worst at the insert queue macro (missed) | run `signoff-1` |
 | Slew | 320 ps data, 60 ps clock | 654.7 ps on scan enable pins (3,182 pins at SS); 106.4 ps on 41 clock pins at TT (missed) | run `signoff-1` |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on the timed placement of run `place-w4-3`; not measured on a routed database | `make rules-report` |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on the timed placement of run `place-w4-3`; on the routed database the report stops with a Tcl error in its wire walk (missed) | `make rules-report` in run `signoff-1` |
 
 ## Layout of the repository
 
@@ -117,10 +118,14 @@ as a guard. A smaller machine needs fewer threads or more swap.
 - The sign-off command's RTL comparison fails on the final netlist, as on the tree stage's: synthesis widens ten
   register arrays as memories and names about 2,500 flops after the wrong RTL bit. Mapping the
   arrays before generic synthesis names them right on the modules tried, and reruns every stage.
+- The rules report stops on the routed database with a Tcl error in its walk over routed wires
+  (`odb::dbWire_getShape`, wrong number of arguments), so routed trunks and reserved tracks are
+  not counted. The walk is in the rules script, which the floorplan, placement and global routing
+  stages read, so the fix reruns them.
 - The functional constraints time `scan_out[7]` against `core_clk`, though a fabric flop launches
   it; the crossing stands on its reason alone until the constraints change.
-- The clock tree misses both limits (575 ps of insertion and 173 ps of skew at the slow corner,
-  estimated wires). The tree builder gives every clock gate a subtree and balances the free flops
+- The clock tree misses both limits (585.1 ps of insertion and 139.1 ps of skew at the slow
+  corner, extracted wires, run `signoff-1`). The tree builder gives every clock gate a subtree and balances the free flops
   against them with delay buffers. The fix is the planned own trunk with the clock gates at the
   leaf level of each tap (physical plan, Clock tree as built).
 - The global router gave all 2,352 clock nets the clock layer range M6 to M7, not only the
