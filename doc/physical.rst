@@ -100,6 +100,10 @@ between the two leaf channels and the node channel in the plan's 22 : 50 : 22 pr
 core width of 313.2 um that gives two leaf channels of 34.3 um and a node channel of 78.0 um.
 The west half of the row is stacked from the west core edge and the east half from the east core
 edge, each macro origin on the site grid, so the row is flush with both side edges.
+In each node stack the lower macro sits 0.576 um (12 M4 tracks) below the upper one, since the
+upper macro's lowest pin lies on its bottom edge and its access wire broke M4 spacing to an
+abutting macro (the two detailed-routing violations left in run ``route-5``); the row is then
+84.576 um tall at the node stacks.
 
 The channels carry the hold buffers at the macro inputs, about five per input at the fast
 corner. A leaf bank has 8 + 256 + 3 = 267 inputs, so one leaf channel holds about 2 x 267 x 5 =

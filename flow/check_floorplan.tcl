@@ -87,10 +87,10 @@ foreach {master bank orientation level} $expected {
   if {![dict exists $macros $master,$bank]} continue
   set inst [dict get $macros $master,$bank]
   set box [$inst getBBox]
-  set top [expr {$level eq "top" ? [$core yMax] : [$core yMax] - 42000}]
+  set top [expr {$level eq "top" ? [$core yMax] : [$core yMax] - 42000 - 576}]
   verdict [expr {[$inst getOrient] eq $orientation && [$box yMax] == $top && [$box xMin] >= $previous_x}] \
     [format "%s bank %d at (%.2f, %.2f) %s, %s the north core edge, in row order" $master $bank \
-    [um [$box xMin]] [um [$box yMin]] [$inst getOrient] [expr {$level eq "top" ? "flush with" : "42 um below"}]]
+    [um [$box xMin]] [um [$box yMin]] [$inst getOrient] [expr {$level eq "top" ? "flush with" : "42.576 um below"}]]
   if {$level ne "top" || $master ne "fakeram_256x64"} {
     set previous_x [$box xMin]
   }

@@ -74,6 +74,10 @@ set node_height 42.0
 set row_top [expr {$margin + $core_height}]
 set row_bottom [expr {$row_top - 2 * $node_height}]
 set node_top [expr {$row_bottom + $node_height}]
+# The lower node macro of each stack sits 12 M4 tracks below the upper one, because the upper
+# one's lowest pin lies at its bottom edge and its access wire broke M4 spacing to an abutting
+# macro (two router violations that 26 passes left in run route-5).
+set node_bottom [expr {$row_bottom - 0.576}]
 
 # The channels share the width left by the macros in the plan's 22 : 50 : 22 proportion.
 set free_width [expr {$core_width - 4 * $leaf_width - 2 * $node_width}]
@@ -85,7 +89,7 @@ set x [site_up [expr {$x + $leaf_width + $leaf_channel}]]
 place_macro -macro_name [bank_macro fakeram7_256x256 1] -location [list $x $row_bottom] -orientation R0
 set x [site_up [expr {$x + $leaf_width}]]
 place_macro -macro_name [bank_macro fakeram_256x64 0] -location [list $x $node_top] -orientation MY
-place_macro -macro_name [bank_macro fakeram_256x64 1] -location [list $x $row_bottom] -orientation MY
+place_macro -macro_name [bank_macro fakeram_256x64 1] -location [list $x $node_bottom] -orientation MY
 set node_channel_west [site_up [expr {$x + $node_width}]]
 
 set x [site_down [expr {$margin + $core_width - $leaf_width}]]
@@ -94,7 +98,7 @@ set x [site_down [expr {$x - $leaf_channel - $leaf_width}]]
 place_macro -macro_name [bank_macro fakeram7_256x256 2] -location [list $x $row_bottom] -orientation MY
 set x [site_down [expr {$x - $node_width}]]
 place_macro -macro_name [bank_macro fakeram_256x64 2] -location [list $x $node_top] -orientation R0
-place_macro -macro_name [bank_macro fakeram_256x64 3] -location [list $x $row_bottom] -orientation R0
+place_macro -macro_name [bank_macro fakeram_256x64 3] -location [list $x $node_bottom] -orientation R0
 puts [format "leaf channels %.2f um, node channel %.2f um" $leaf_channel [expr {$x - $node_channel_west}]]
 
 # Insert queue
