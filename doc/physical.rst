@@ -258,9 +258,9 @@ routed database.
      - ``reserved_track_shapes``: M7 wires, vias, supply shapes and pins of the block that
        touch a reserved track
    * - Clock trunks on M6 and M7 apart from pin access
-     - The clock layer range is M6 to M7, which the global router gives only to clock nets that
-       clock no register: the nets from the root down to the leaf drivers' inputs (see Clock
-       tree as built)
+     - The clock layer range is M6 to M7. The global router gives it only to clock nets without a
+       register clock pin, and a clock gate's clock pin counts as one, so the global routing
+       stage routes every trunk net again on its own with M2 to M5 closed (see Routing)
      - ``trunk_wire_off_m6_m7``: trunk segments below M6 that leave the 1 um pin-access box of
        every pin on their net
 
@@ -323,8 +323,13 @@ chain buffers) at the slow corner with estimated wires. That still misses the 35
 limit.
 
 The nets from the root to the leaf drivers' inputs are the trunks. The global router gives the
-clock layer range only to clock nets that clock no register, so with the range set to M6 to M7
-the trunks take it and the leaf nets take the signal range. Hold repair after the tree also
+clock layer range (M6 to M7) only to clock nets without a register clock pin. The clock pin of a
+clock gate counts as one, so the nets into the leaf clock gates took the signal range: on the
+routed database of run ``route-5`` the rules report counted 353 trunk segments below M6 on 135
+trunk nets. The global routing stage therefore routes the trunk nets a second time, alone, with
+the capacity of M2 to M5 set to zero, so that below M6 they keep only the stacked vias to their
+pins, while every other net keeps its guides from the first route (see Routing). Leaf nets take
+the signal range. Hold repair after the tree also
 times the crossing paths between the two clocks, which have no hold check in functional use but
 need one in shift, and the stage repairs the scan enable and test mode trees for slew once the
 tree is built.
@@ -339,6 +344,15 @@ pass (run ``route-2``) took 1 hour 56 minutes and left 77,128 violations, 64% of
 (run ``route-3``) it still left 62,667. At first the trunks climbed into the clock layers beside
 the 206 clock gates and overflowed 1,865 gcells, because each gate carried a subtree of trunks.
 With the gates at the leaf level only the trunks above the leaf drivers take M6 and M7.
+
+The stage then repairs setup on the global routes' parasitics, first by sizing, pin swaps and
+threshold swaps, then by buffering, and legalizes the changed cells under an incremental route.
+Its figures and paths are reported at that point. Last, the trunk nets are routed again as
+described in Clock tree as built; the stage fails if any trunk guide below M6 is longer than one
+routing tile. In a trial on the tree database of run ``cts-2``, sizing alone took setup at
+global routing from -208.9 ps to -74.2 ps (1,029 endpoints still over, from 6,392) in about 25
+minutes at four threads, and the trunk route left no trunk guide below M6 beyond pin access
+(421 before, on 177 trunk nets) with no overflow.
 
 In the closure pass the placement at a target density of 0.52, routability-driven, and the global
 route above (run ``grt-4``: no overflow after one extra iteration; M2 at 50% of its reduced

@@ -52,7 +52,7 @@ its figure in `signoff/pending`.
 | Static IR drop | 3% per rail | 3.39% VDD, 3.11% VSS, worst at the insert queue macro (missed); M7 straps now at half the pitch, not yet measured | run `signoff-1` |
 | Slew | 320 ps data, 60 ps clock | 654.7 ps on scan enable pins (3,182 pins at SS); 106.4 ps on 41 clock pins at TT (missed); test pin trees now repaired after the tree, not yet measured | run `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 353, 0, 0 on the routed database: 135 trunk nets have wire below M6 (missed) | `checks/rules_report.tcl` on `5_route.odb` of run `route-5` |
-| CI | passes with an empty HOME | pass in 26 min 13 s on five cores (40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `61d69b0`, HOME empty |
+| CI | passes with an empty HOME | pass in 24 min 45 s on five cores (40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `2a76399`, HOME empty |
 
 ## Layout of the repository
 
@@ -154,6 +154,6 @@ or more swap.
   mutants); none of the arguments is proved by a tool.
 - The hand-off views (`make views`) and their checks have run only on a small test design.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
-  the floorplan, not slack. CI took 26 minutes on five cores with an empty HOME at commit
-  `61d69b0`, against the aim of 20; its mutant draw and the flow through global placement take
+  the floorplan, not slack. CI took 24 min 45 s on five cores with an empty HOME at commit
+  `2a76399`, against the aim of 20; its mutant draw and the flow through global placement take
   most of it.
