@@ -349,10 +349,10 @@ The stage then repairs setup on the global routes' parasitics, first by sizing, 
 threshold swaps, then by buffering, and legalizes the changed cells under an incremental route.
 Its figures and paths are reported at that point. Last, the trunk nets are routed again as
 described in Clock tree as built; the stage fails if any trunk guide below M6 is longer than one
-routing tile. In a trial on the tree database of run ``cts-2``, sizing alone took setup at
-global routing from -208.9 ps to -74.2 ps (1,029 endpoints still over, from 6,392) in about 25
-minutes at four threads, and the trunk route left no trunk guide below M6 beyond pin access
-(421 before, on 177 trunk nets) with no overflow.
+routing tile. In a trial on the tree database of run ``cts-2``, sizing took setup at global routing
+from -208.9 ps to -74.2 ps (1,029 endpoints still over, from 6,392) and buffering to -68.5 ps,
+in about 45 minutes at four threads, and the trunk route left no trunk guide below M6 beyond
+pin access (421 before, on 177 trunk nets) with no overflow.
 
 In the closure pass the placement at a target density of 0.52, routability-driven, and the global
 route above (run ``grt-4``: no overflow after one extra iteration; M2 at 50% of its reduced

@@ -30,3 +30,9 @@ eco-1,ECO on route-5 (stopped in setup repair with RSZ-0074 after hold repair),,
 eco-2,ECO on route-5 with changed nets estimated from placement (stopped in rebuffering with RSZ-0074),,,,,,
 eco-3,ECO on route-5 with setup repair by sizing only (-41.8 ps after repair; stopped at incremental global route with GRT-0116),-41.8,,5.5,,,
 eco-4,ECO on route-5 with congestion allowed at the incremental global route (stopped by hand 30% into the router's first pass; 8696 nets),-41.8,,,,5329,
+grt-try-d,global route of the cts-2 database with setup repair and the trunks routed again (trial; trunk guides below M6 421 to 0),-68.5,-16027,-11.9,0,,
+synth-3,synthesis with equal registers kept apart (145030 cells; 18428 flops; floorplan 52.3%),,,,,,19755
+place-3,placement at density 0.52 routability-driven (netlist of synth-3),-5.8,-39,12.6,,,20720
+cts-3,clock tree with the pin trunk and scan chains reordered by leaf driver (3680 hold buffers),-17.4,-117,,,,
+grt-5,global route with setup repair by sizing and buffering and the trunks routed again on M6 and M7,-7.4,-59,-14.5,0,,
+cts-try-a,SRAM clock buffers one tree level up on the cts-3 database (trial; SRAM clock arrival 379 to 426 ps against 465 to 494 ps),,,,,,
