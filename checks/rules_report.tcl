@@ -65,6 +65,11 @@ foreach net [trunk_nets] {
     }
     if {!$near} {
       incr trunk_off_layer
+      if {$trunk_off_layer <= 40} {
+        puts [format "trunk_segment %s %s (%.3f %.3f) (%.3f %.3f)" [$net getName] $layer \
+          [expr {$xmin / double($dbu)}] [expr {$ymin / double($dbu)}] \
+          [expr {$xmax / double($dbu)}] [expr {$ymax / double($dbu)}]]
+      }
     }
   }
 }

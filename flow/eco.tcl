@@ -217,6 +217,33 @@ dict for {name terms} $pins_after {
   }
   incr rerouted
 }
+# Block pins off their layer's tracks
+# The router reaches such a pin by an access point of its own (DRT-0422), and in an ECO it read
+# the stored wire of the core_clk pin as open (DRT-0206 in run eco-5). Those nets are routed anew.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set grid [$block findTrackGrid $layer]
+      if {$grid eq "NULL"} continue
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        set tracks [$grid getGridX]
+      } else {
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        set tracks [$grid getGridY]
+      }
+      if {$centre ni $tracks && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+        step "[$bterm getName] lies off the [$layer getName] tracks, its net is routed anew"
+      }
+    }
+  }
+}
+
 # On the full design the incremental routes of the changed nets ended with congestion
 # (GRT-0116), which stopped the stage before the detailed router could take them, so some
 # congestion is allowed here and left to the detailed router and its violation count.
@@ -240,13 +267,23 @@ for {set attempt 1} {1} {incr attempt} {
     tee -file $route_log [list detailed_route -output_drc $out_dir/5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1]
   } message]
   if {!$failed} break
-  if {![string match *DRT-1231* $message] || $attempt == 3} {
+  if {![regexp {DRT-1231|DRT-0206} $message] || $attempt == 3} {
     error $message
   }
   set log [open $route_log]
   set text [read $log]
   close $log
   set blocked {}
+  # A net that the router finds open after routing (DRT-0206) is routed anew as well.
+  foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "DRT-0206 names net $name, which is not in the database"
+    }
+    if {$net ni $blocked} {
+      lappend blocked $net
+    }
+  }
   foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
     set slash [string last / $pin]
     set owner [string range $pin 0 [expr {$slash - 1}]]
@@ -266,7 +303,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   if {![llength $blocked]} {
-    error "DRT-1231 without a pin name in $route_log"
+    error "DRT-1231 or DRT-0206 without a pin or net name in $route_log"
   }
   foreach net $blocked {
     set wire [$net getWire]
@@ -274,7 +311,7 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy $wire
     }
   }
-  step "DRT-1231 on [llength $blocked] nets ([join [lmap net $blocked {$net getName}] {, }]), routing again"
+  step "DRT-1231 or DRT-0206 on [llength $blocked] nets ([join [lmap net $blocked {$net getName}] {, }]), routing again"
 }
 check_antennas -report_file $out_dir/5_eco_antennas.txt
 set violations_after [drc_markers]
