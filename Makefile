@@ -123,6 +123,13 @@ early: ci-flow
 	signoff run signoff/oce.toml --early $(BUILD)/place/3_global.odb -j 8
 
 # The test command of the README, run by CI on every landing
+# The RTL checks and the flow through global placement share nothing, so they run side by side.
+# The RTL checks' output follows the flow's, and make fails if either part failed.
 ci: model-test
-	signoff run signoff/oce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
-	$(MAKE) early
+	@mkdir -p build
+	@signoff run signoff/oce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci \
+	  > build/ci_rtl.log 2>&1 & rtl=$$!; \
+	status=0; $(MAKE) --no-print-directory early || status=1; \
+	wait $$rtl || status=1; \
+	cat build/ci_rtl.log; \
+	exit $$status
