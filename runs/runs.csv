@@ -33,6 +33,11 @@ eco-4,ECO on route-5 with congestion allowed at the incremental global route (st
 grt-try-d,global route of the cts-2 database with setup repair and the trunks routed again (trial; trunk guides below M6 421 to 0),-68.5,-16027,-11.9,0,,
 synth-3,synthesis with equal registers kept apart (145030 cells; 18428 flops; floorplan 52.3%),,,,,,19755
 place-3,placement at density 0.52 routability-driven (netlist of synth-3),-5.8,-39,12.6,,,20720
+scan-2,scan stitching of the place-3 database (eight chains of 2304 or 2303 flops),,,,,,
 cts-3,clock tree with the pin trunk and scan chains reordered by leaf driver (3680 hold buffers),-17.4,-117,,,,
 grt-5,global route with setup repair by sizing and buffering and the trunks routed again on M6 and M7,-7.4,-59,-14.5,0,,
 cts-try-a,SRAM clock buffers one tree level up on the cts-3 database (trial; SRAM clock arrival 379 to 426 ps against 465 to 494 ps),,,,,,
+route-6,detailed route from grt-5 at eight threads (5 passes in 1 h 21 min; first pass 25 min and 42159 violations; 47.6 GB peak),-61.9,-3590,-15.4,,0,
+eco-5,ECO on route-6 (495 hold buffers and 101 resized; stopped after three router passes with DRT-0206 on the stored core_clk pin wire),,,,,96,
+eco-6,ECO on route-6 with nets of off-track block pins routed anew (1333 nets rerouted in 42 min; 0 violations),-34.6,-1025,5.4,,0,
+closure2-checks,signoff run --only rtl parasitics slack clocks electrical power ir drc lvs routing on the final database of eco-6 (rtl drc lvs pass; shift hold -66.3 ps on 2 endpoints),-34.6,-1025,-66.3,,,

@@ -6,21 +6,22 @@ five-nearest-neighbour queries against it while new points are inserted, at 800 
 ASAP7. The top level is `oce`, implemented flat, with query and insert streams on the west
 edge, results on the east and an AHB-Lite slave for configuration on the south.
 
-![routed layout](runs/route5.png)
+![final layout](runs/closure2_final.png)
 
-The picture is the routed database of run `route-5` before fill (run record "Closure pass 1"):
-the macro row along the north edge, the logic band below it, the insert queue macro at the west
-end.
+The picture is the final database of closure pass 2 (run `eco-6` with fill, run record "Closure
+pass 2"): the macro row along the north edge, the logic band below it, the insert queue macro at
+the west end.
 
 **Status: not signed off.** The last whole sign-off is run `signoff-1` (SIGNOFF FAIL, commit
-`2d5f340`, run record "Detailed routing and the first whole sign-off"), and its figures below
-stand until the next whole run. Since then the closure pass (run record "Closure pass 1") rebuilt
-every stage up to detailed routing from commit `2a2100c` (the tree stage from commit `6b3693b`, the
-route stage from `f40cbbd`), with the clock gates copied to the leaf
-level, a fabric tree balanced to the core tree, a routable placement and global route, and
-resumable detailed routing. That pass has not reached the final views, so no sign-off figure
-comes from it yet; its stage figures are in the table with their runs. Each miss is listed with
-its figure in `signoff/pending`.
+`2d5f340`, run record "Detailed routing and the first whole sign-off"). Closure pass 2 (run record
+"Closure pass 2") rebuilt every stage from synthesis to the final views: the stages up to the
+tree ran from commit `2a76399`, global and detailed routing from `fdf3a61`, and the ECO and the
+final views from `183757c`. It routed to zero violations and closed hold on
+its routed database; setup (-34.6 ps after the ECO), shift hold on two reset paths, data slew,
+the clock tree's insertion, the
+rules report's trunk count, the utilization at the floorplan and the sustained rate are still
+missed. No whole `make signoff` has run on it; the sign-off command's checks that ran on its final
+database are named with their run below. Each miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
@@ -33,26 +34,26 @@ its figure in `signoff/pending`.
 | Insert interval, sustained | 32 cycles | 32 | bench `test=workload`, commit `6592c92` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors are argued in the verification plan | run `mutants-tb2`, commit `61d69b0` |
 | Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | `signoff run --only coverage`, RTL of commit `6592c92` |
-| Synthesized cells | 1.5 times the planned 142,000 (213,000) | 143,129 (run `synth-2`); 145,030 with equal registers kept apart (commit `3321560`, trial build) | `synth_stat.txt` of each |
-| Die area | 67,213 um2 | 67,212.6 um2 (317.52 x 211.68 um, typed into the floorplan) | run `synth-2`'s floorplan |
-| Utilization at floorplan | 52% | 52.0% (run `synth-2`); 52.3% with equal registers kept apart (trial floorplan of commit `3321560`, missed) | floorplan logs |
-| RTL comparison | pass | 4,519 of 18,432 registers differ on the floorplan of `synth-2`; pass on the floorplan of the trial build of commit `3321560`; 12,162 of 16,101 on the final netlist of `signoff-1` (missed) | `signoff run --only rtl` on each floorplan |
-| Scan chains | eight, lengths within one flop | 2,302 or 2,301 flops; all eight shift correctly on the final netlist | run `scan-1`; `make scan-shift` in run `signoff-1` |
-| Setup WNS at SS (func) | 0 | -196.2 ps on the routed database with extracted wires, 5,798 endpoints (run `route-5`, before any ECO); -41.8 ps after the ECO's repair, before rerouting, which did not complete (run `eco-3`); -208.9 ps at global route (run `grt-4`); -233.5 ps on `signoff-1` (missed) | `flow/eco.tcl`'s first report on run `route-5`; runs `grt-4`, `signoff-1` |
-| Hold WNS (func and shift, SS, TT, FF) | 0 | -22.2 ps on the routed database, 30 endpoints, flow constraints with the crossings timed (run `route-5`); shift not yet timed on it; on `signoff-1`: func -99.0 ps (SS), shift -362.8 ps (SS) (missed) | `flow/eco.tcl`'s first report on run `route-5`; run `signoff-1` |
-| Mean clock arrival, core and fabric, at SS | balanced for shift | 441.3 and 451.1 ps, estimated wires (run `cts-2`); about 505 and 72 ps on `signoff-1` | runs `cts-2`, `signoff-1` |
-| Insertion delay at SS, FF, TT | 350 ps | 466.7, 278.4, 344.9 ps on the routed database, extracted wires (SS missed); 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree CLOCK_DB=build/flow/5_route.odb` on run `route-5`; run `signoff-1` |
-| Skew at SS, FF, TT | 80 ps | 95.4, 56.7, 70.1 ps on the routed database, extracted wires (SS missed); 139.1, 100.0, 113.2 ps on `signoff-1` | as above |
-| Hold buffers after the tree | as few as the skew needs | 10,881 (run `cts-2`), against 14,454 (run `cts-1`); 7,705 of them on scan inputs | runs `cts-2`, `cts-1` |
-| Global routing overflow | 0 | 0 after one extra iteration, with 50% of M2 and 35% of M3 kept free | run `grt-4` |
-| SLVT share | 35% | 12.5% of logic cells | `make check-slvt-share` in run `signoff-1` |
+| Synthesized cells | 1.5 times the planned 142,000 (213,000) | 145,030 with equal registers kept apart, 11,754 of them mapping buffers that placement removes (run `synth-3`); 133,298 with those buffers taken out in synthesis (commit after this pass, trial build, not yet placed) | `synth_stat.txt` of each |
+| Die area | 67,213 um2 | 67,212.6 um2 (317.52 x 211.68 um, typed into the floorplan) | run `synth-3`'s floorplan |
+| Utilization at floorplan | 52% | 52.3% (run `synth-3`, missed: 1.3 points are mapping buffers that placement removes); 50.99% with ABC's `unbuffer` after sizing (trial build; the RTL comparison passes on it) | floorplan logs |
+| RTL comparison | pass | pass on the final netlist (registers and outputs proved, 918 of 57,085 compare points rest on 20,000 random cycles); 12,162 of 16,101 registers differed on `signoff-1` | `signoff run --only rtl` on the final database of run `eco-6` (run `closure2-checks`) |
+| Scan chains | eight, lengths within one flop | 2,304 or 2,303 flops, reordered by leaf driver at the tree stage; all eight shift correctly on the final netlist (0 of 8 fail, 4,865 cycles) | runs `scan-2`, `cts-3`; `make scan-shift` on the final netlist of run `eco-6` |
+| Setup WNS at SS (func) | 0 | -34.6 ps on 120 of 40,550 endpoints on the final database (same figure in the ECO's own report; -61.9 ps and 254 endpoints on the routed database of `route-6`; -7.4 ps at global routing, run `grt-5`); -233.5 ps on `signoff-1` (missed) | `signoff run --only slack` on the final database of run `eco-6` (run `closure2-checks`); runs `grt-5`, `signoff-1` |
+| Hold WNS (func and shift, SS, TT, FF) | 0 | functional: pass at SS, TT and FF; shift: -66.3, -54.6, -47.7 ps at SS, TT, FF on 2 endpoints, `core_rst_n` to the core reset synchronizer (missed); on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | `signoff run --only slack` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
+| Mean clock arrival, core and fabric, at SS | balanced for shift | 419.8 and 409.3 ps, estimated wires, 12 chain buffers (run `cts-3`); about 505 and 72 ps on `signoff-1` | runs `cts-3`, `signoff-1` |
+| Insertion delay at SS, FF, TT | 350 ps | 486.7, 307.0, 371.3 ps on the final database, extracted wires (SS and TT missed; earliest flop 406.9 ps at SS on the routed database); 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree` on the final database of run `eco-6`; run `signoff-1` |
+| Skew at SS, FF, TT | 80 ps | 80.4, 57.9, 65.4 ps on the final database, extracted wires (SS missed by 0.4 ps); 139.1, 100.0, 113.2 ps on `signoff-1` | as above |
+| Hold buffers after the tree | as few as the skew needs | 3,680 (run `cts-3`, chains reordered by leaf driver), against 10,881 (run `cts-2`) and 14,454 (run `cts-1`) | runs `cts-3`, `cts-2`, `cts-1` |
+| Global routing overflow | 0 | 0 after one extra iteration, with 50% of M2 and 35% of M3 kept free; setup -7.4 ps after repair at global routing | run `grt-5` |
+| SLVT share | 35% | 15.35% of logic cells | `make check-slvt-share` on the final database of run `eco-6` |
 | Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist in run `signoff-1` |
-| Detailed routing, DRC, LVS, antennas | clean | 2 router violations after 31 passes in 1 h 22 min of routing (M4 spacing at the stacked node macros); DRC and LVS not yet run on it; on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts (missed) | run `route-5`; run `signoff-1` |
+| Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 21 min of routing (run `route-6`) and after the ECO (run `eco-6`); DRC passes on the 141 windows drawn (53,993 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-6`, `eco-6`; `signoff run --only drc,lvs` on the final database (run `closure2-checks`) |
 | Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass | run `signoff-1` |
 | Static IR drop | 3% per rail | 3.39% VDD, 3.11% VSS, worst at the insert queue macro (missed); M7 straps now at half the pitch, not yet measured | run `signoff-1` |
-| Slew | 320 ps data, 60 ps clock | 654.7 ps on scan enable pins (3,182 pins at SS); 106.4 ps on 41 clock pins at TT (missed); test pin trees now repaired after the tree, not yet measured | run `signoff-1` |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 353, 0, 0 on the routed database: 135 trunk nets have wire below M6 (missed) | `checks/rules_report.tcl` on `5_route.odb` of run `route-5` |
-| CI | passes with an empty HOME | pass in 24 min 45 s on five cores (40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `2a76399`, HOME empty |
+| Slew | 320 ps data, 60 ps clock | data: 568.9 ps, 1,723 pins over at SS (missed; the scan enable pins are no longer the worst); clock: not yet judged on this database (106.4 ps on 41 clock pins at TT on `signoff-1`) | `signoff run --only electrical` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 126, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (123 segments, 204 um on 80 nets on the routed database; 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-6` |
+| CI | passes with an empty HOME | pass in 19 min 10 s on five cores, the RTL checks beside the flow through global placement (24 min 45 s one after the other at `2a76399`; 40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `19cb638`, HOME empty |
 
 ## Layout of the repository
 
@@ -105,45 +106,34 @@ or more swap.
 
 ## What is open
 
-- The closure pass routed to two violations (run `route-5`, run record "Closure pass 1") but did
-  not reach fill or the final views; its three ECO runs are described in that record. The next pass
-  rebuilds every stage from synthesis, since synthesis, the tree stage and the scan order have
-  changed since its global route: equal registers kept apart (RTL comparison), a buffer and
-  repeaters from the `core_clk` pin to the tree's root (mean core arrival 441.3 to 417.7 ps on the
-  tree stage's database), SRAM clocks beside their nearest leaf driver, and each scan chain
-  reordered by leaf driver, which removed 6,498 of the 10,881 hold buffers in a trial on the tree
-  stage's database (the reordered chains shift correctly: 0 of 8 chains fail).
-- Keeping equal registers apart, which makes the RTL comparison pass, also costs 1,901 cells
-  (145,030 against 143,129) and puts the frozen outline at 52.3% utilization against the 52%
-  of the project's own check. Only 21 of the extra cells are flops; the rest are not yet traced
-  (the keep attribute may also stop synthesis from folding enables and resets into the flops).
-- Two router violations remain (run `route-5`): M4 spacing where the lowest read data pin of
-  an upper node macro meets the node macro stacked under it with no gap. A gap between the
-  stacked macros is the floorplan fix, not yet made: the project's floorplan check (run in CI)
-  holds the lower node macro at exactly 42 um below the north edge and must change with it; 26
-  router passes did not clear them.
-- The rules report counts 353 trunk segments below M6 beyond pin access on 135 trunk nets of the
-  routed database (for example 60 um of M4 on a net between two tree levels); whether the global
-  route or the detailed router put them there is not yet read. With the report failing on the
-  routed database, its planted trunk fault has no passing baseline and was not run.
-- The ECO stage (`flow/eco.tcl`) has not completed on the full design. Its third run (`eco-3`)
-  took setup on the routed database from -196.2 to -41.8 ps by sizing and threshold swaps alone
-  (hold +5.5 ps with 11 buffers), then stopped when the incremental global route of the changed
-  nets ended with congestion (GRT-0116), before detailed routing. The stage now allows that
-  congestion; rebuffering stays off, since it stopped the first two runs (RSZ-0074). A fourth
-  run (`eco-4`) got past it and was stopped by hand 30% into its first router pass over the
-  8,696 changed nets, so no ECO has written a database yet.
-- Setup at global routing is -208.9 ps (run `grt-4`), beyond the 5% of the period at which
-  detailed routing should start. The worst paths end at the enables of the copied clock gates:
-  a copy's clock arrives one leaf driver before its flops' clocks, and the enables' drivers were
-  left small, since the tree stage's setup repair covers the worst fifth of the failing
-  endpoints only.
-- The clock tree misses its limits at the slow corner on the routed database: 466.7 ps of
-  insertion and 95.4 ps of skew against 350 and 80 ps (extracted wires; FF and TT pass). The
-  tree is seven buffers deep, and the pin trunk of commit `e71d580` is not yet in a full run.
-  Clock slew on extracted wires is not yet measured on this tree.
-- Static IR drop was 3.39% on VDD and 3.11% on VSS (run `signoff-1`); the M7 straps are now at
-  half the pitch, not yet measured.
+- No whole `make signoff` has run on closure pass 2. The sign-off command's checks that ran on
+  its final database are recorded in the run record "Closure pass 2"; the rest (logic checks,
+  crossings, scan, the record) still carry the figures of `signoff-1`.
+- Setup misses by 34.6 ps on 120 endpoints after the ECO (run `closure2-checks`, the same figure
+  as the ECO's own report), and shift hold by 66.3 ps on two paths from `core_rst_n` to the
+  core reset synchronizer. The ECO
+  sizes and swaps threshold flavours only, because rebuffering on incremental global routes
+  stopped the resizer in earlier runs (RSZ-0074); a second round or buffering is the next step.
+- The clock tree misses its insertion limit at SS and TT on the routed database (487.3 and
+  371.8 ps against 350 ps; FF 307.5 ps passes) and skew at SS by 0.4 ps (80.4 ps). The earliest
+  flop is at 406.9 ps at SS, so the tree is too deep as built: a trunk of four BUFx16f from the
+  southwest pin (about 133 ps), five BUFx12 levels (about 190 ps), a BUFx8 leaf buffer and the
+  leaf driver. A flatter tree of fewer, stronger levels has not been tried. The SRAM clock pins are
+  the latest sinks; driving their buffers one tree level higher brought them from 465-494 to
+  379-426 ps in a trial on the tree database (run `cts-try-a`), not yet in a full run.
+- The rules report counts 126 trunk segments below M6 beyond the 1 um pin-access box on the final
+  database (123 on the routed one, 353 in `route-5`). Since the global routing stage routes the
+  trunks again with M2 to M5 closed, the rest are the detailed router's via stacks from clock
+  buffer and gate pins up to M6, which jog on M3 to M5 just outside the box (the longest 7.8 um).
+  With the report failing on every routed database, its planted trunk fault has no passing
+  baseline and was not run.
+- Utilization at the floorplan is 52.3% against 52%. Keeping equal registers apart costs 21
+  flops, and ABC's mapping for a slightly different input gives about 1,300 to 1,900 more cells.
+  The count also holds 11,754 mapping buffers that placement removes first. ABC's own `unbuffer`
+  after its sizing gives 133,298 cells and 50.99% in a trial build, where the RTL comparison
+  passes; it is committed after this pass and has not been placed.
+- The `core_clk` pin centre lies between two M5 tracks (DRT-0422). The ECO now routes its net
+  anew; a pin on a track is the floorplan fix, not yet made.
 - The sustained rate is 62.5 walker-cycles per query against 48. The shared leaf scan (Shared
   leaf scan proposal) reaches about 51.9 in a trial and adds 20,000 to 28,000 cells that do not
   fit the frozen outline; its design review (Design review, Shared leaf scan review) found seven
@@ -154,6 +144,6 @@ or more swap.
   mutants); none of the arguments is proved by a tool.
 - The hand-off views (`make views`) and their checks have run only on a small test design.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
-  the floorplan, not slack. CI took 24 min 45 s on five cores with an empty HOME at commit
-  `2a76399`, against the aim of 20; its mutant draw and the flow through global placement take
-  most of it.
+  the floorplan, not slack. CI took 19 min 10 s on five cores with an empty HOME at commit
+  `19cb638`, where the RTL checks run beside the flow through global placement (24 min 45 s one
+  after the other); the rehearsal shared the machine with a sign-off run.
