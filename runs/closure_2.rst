@@ -282,3 +282,13 @@ The two shift hold paths start at a port. The flow's hold repair times shift pat
 the free scan enable in the functional constraints, so it does not see the shift mode's input
 budget on ``core_rst_n``. The slew misses have not been read yet. IR drop, clock slew and the
 routing check had not finished when this record was written.
+
+Hand-off views
+--------------
+
+``make views`` built every view from the final database in 13 minutes: the netlists with and
+without physical cells, the LEF abstract with 1,241 M7 obstructions between the reserved tracks,
+Liberty models and SPEF at SS, TT and FF (one corner per session), and the mode SDCs. The
+abstract's check passes, and ``make views-selftest`` fails every planted fault. The models'
+largest differences from the block's own timing at the compared ports are 40.4, 28.5 and 22.2 ps
+at SS, TT and FF (``runs/closure2_views.txt``). ``make check-reset-x`` passes on the final netlist.

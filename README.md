@@ -47,7 +47,7 @@ database are named with their run below. Each miss is listed with its figure in 
 | Hold buffers after the tree | as few as the skew needs | 3,680 (run `cts-3`, chains reordered by leaf driver), against 10,881 (run `cts-2`) and 14,454 (run `cts-1`) | runs `cts-3`, `cts-2`, `cts-1` |
 | Global routing overflow | 0 | 0 after one extra iteration, with 50% of M2 and 35% of M3 kept free; setup -7.4 ps after repair at global routing | run `grt-5` |
 | SLVT share | 35% | 15.35% of logic cells | `make check-slvt-share` on the final database of run `eco-6` |
-| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist in run `signoff-1` |
+| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist of run `eco-6` |
 | Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 21 min of routing (run `route-6`) and after the ECO (run `eco-6`); DRC passes on the 141 windows drawn (53,993 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-6`, `eco-6`; `signoff run --only drc,lvs` on the final database (run `closure2-checks`) |
 | Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass | run `signoff-1` |
 | Static IR drop | 3% per rail | 3.39% VDD, 3.11% VSS, worst at the insert queue macro (missed); M7 straps now at half the pitch, not yet measured | run `signoff-1` |
@@ -142,7 +142,10 @@ or more swap.
   the first synthesis at four walkers (142,000 cells), and the outline is frozen at 67,213 um2.
 - Five mutants survive (run `mutants-tb2`), each argued in the verification plan (Surviving
   mutants); none of the arguments is proved by a tool.
-- The hand-off views (`make views`) and their checks have run only on a small test design.
+- The hand-off views (`make views`) were built from the final database of closure pass 2, whose
+  timing still misses: the abstract's reserved-track check passes (and its self-test fails every
+  planted fault), and the Liberty models differ from the block at the ports by at most 40.4,
+  28.5 and 22.2 ps at SS, TT and FF (`runs/closure2_views.txt`). They are not a release.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
   the floorplan, not slack. CI took 19 min 10 s on five cores with an empty HOME at commit
   `19cb638`, where the RTL checks run beside the flow through global placement (24 min 45 s one
