@@ -326,9 +326,11 @@ detailed_placement
 write_db $out_dir/4_tree_raw.odb
 
 # SRAM clock pins on the register tree
-# Each pin gets a leaf buffer of its own beside it, driven from the net into the nearest leaf
-# driver (buffer or clock gate) below the pin's own clock source, so the SRAM is clocked with
-# those flops.
+# Each pin gets a buffer of its own beside it, driven from the tree one level above the nearest
+# leaf driver (buffer or clock gate) below the pin's own clock source. Driven at the leaf
+# drivers' level, the SRAMs were the latest sinks of the tree (465 to 494 ps at the slow corner
+# against 379 to 426 ps one level up, in a trial on the database of run cts-3), because the
+# buffer sits up to 50 um from its leaf net at the macro pin.
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
@@ -385,7 +387,12 @@ foreach entry $macro_clocks {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt] clkbuf_sram_$sram_buffer]
   set net [odb::dbNet_create $block clknet_sram_$sram_buffer]
   incr sram_buffer
-  [$buffer findITerm A] connect [$leaf_input getNet]
+  set tap [$leaf_input getNet]
+  set upper [$tap getFirstOutput]
+  if {$upper ne "NULL" && [[$upper getInst] findITerm A] ne "NULL"} {
+    set tap [[[$upper getInst] findITerm A] getNet]
+  }
+  [$buffer findITerm A] connect $tap
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation [expr {round($px)}] [expr {round($py)}]

@@ -88,8 +88,9 @@ if {$rules_step eq "setup"} {
       [expr {$x + $m7_half_width}] [$die yMax]
   }
 
-  # The global router gives the clock range only to clock nets that clock no register, which are
-  # the trunks down to the nets into the leaf drivers. Leaf nets take the signal range.
+  # The global router gives the clock range only to clock nets without a register clock pin. A
+  # clock gate's clock pin counts as one, so the global routing stage routes the nets into the
+  # leaf clock gates again on the clock range. Leaf nets take the signal range.
   set_routing_layers -clock M6-M7
   puts "rules: [llength $padded_masters] padded masters, [llength $reserved_x] reserved M7 tracks,\
     [llength [trunk_nets]] trunk nets"

@@ -63,7 +63,15 @@ set constraint_file [open $constraints w]
 puts $constraint_file "set_driving_cell BUFx2_ASAP7_75t_$primary_vt"
 puts $constraint_file "set_load 3.898"
 close $constraint_file
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+# The kit flow's speed script, whose buffers are taken out again after sizing: placement removes
+# every mapping buffer before it buffers the nets from their lengths, so they would only count
+# towards the floorplan's utilization.
+set abc_script $out_dir/abc.script
+file copy -force $::env(FLOW_HOME)/scripts/abc_speed.script $abc_script
+set script_file [open $abc_script a]
+puts $script_file "unbuffer"
+close $script_file
+abc -script $abc_script {*}$liberty_args {*}$dont_use_args \
   -constr $constraints -D 1250
 splitnets
 opt_clean -purge
