@@ -280,7 +280,7 @@ Later in the same run::
 
 The two shift hold paths start at a port. The flow's hold repair times shift paths only through
 the free scan enable in the functional constraints, so it does not see the shift mode's input
-budget on ``core_rst_n``. The slew misses have not been read yet. IR drop, clock slew and the
+budget on ``core_rst_n``. The worst slew pins are the 70 loads of one placement buffer (``net13558``, a BUFx5 driving AO21 inputs): slew is repaired at placement and at the tree stage on estimated wires, and not after routing. IR drop, clock slew and the
 routing check had not finished when this record was written.
 
 Hand-off views

@@ -132,6 +132,9 @@ or more swap.
   The count also holds 11,754 mapping buffers that placement removes first. ABC's own `unbuffer`
   after its sizing gives 133,298 cells and 50.99% in a trial build, where the RTL comparison
   passes; it is committed after this pass and has not been placed.
+- Data slew is over 320 ps on 1,723 pins at SS (worst 568.9 ps) on the final database. The worst
+  are the 70 loads of one placement buffer; slew is repaired only at placement and the tree
+  stage, on estimated wires, and neither global routing nor the ECO repairs it yet.
 - The `core_clk` pin centre lies between two M5 tracks (DRT-0422). The ECO now routes its net
   anew; a pin on a track is the floorplan fix, not yet made.
 - The sustained rate is 62.5 walker-cycles per query against 48. The shared leaf scan (Shared
