@@ -292,3 +292,18 @@ Liberty models and SPEF at SS, TT and FF (one corner per session), and the mode 
 abstract's check passes, and ``make views-selftest`` fails every planted fault. The models'
 largest differences from the block's own timing at the compared ports are 40.4, 28.5 and 22.2 ps
 at SS, TT and FF (``runs/closure2_views.txt``). ``make check-reset-x`` passes on the final netlist.
+
+The clocks check then reported (after 4,076 s)::
+
+    OPEN  clocks       14 of 16 items passed, 4076 s
+            fail slew/func/TT: 64.044 ps (at most 60), u_regs.counter[224]$_SDFF_PP0_/CLK; 64 of 18429 pins over
+
+Clock slew passes at SS and FF and misses at TT on 64 pins (106.4 ps on 41 pins in ``signoff-1``).
+
+Trial toward the insertion limit (run ``cts-try-b``)
+----------------------------------------------------
+
+On the tree database of ``cts-3`` with estimated wires, swapping the 2,685 clock buffers and gates
+from LVT to SLVT moved the flops' clock arrivals at SS from 417.5 to 484.6 ps (mean 452.6 ps) to
+353.9 to 411.2 ps (mean 383.6 ps). That alone does not reach 350 ps, so the next tree run should
+combine it with a flatter tree. The trial is not committed.

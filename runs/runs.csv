@@ -41,3 +41,4 @@ route-6,detailed route from grt-5 at eight threads (5 passes in 1 h 21 min; firs
 eco-5,ECO on route-6 (495 hold buffers and 101 resized; stopped after three router passes with DRT-0206 on the stored core_clk pin wire),,,,,96,
 eco-6,ECO on route-6 with nets of off-track block pins routed anew (1333 nets rerouted in 42 min; 0 violations),-34.6,-1025,5.4,,0,
 closure2-checks,signoff run --only rtl parasitics slack clocks electrical power ir drc lvs routing on the final database of eco-6 (rtl drc lvs pass; shift hold -66.3 ps on 2 endpoints),-34.6,-1025,-66.3,,,
+cts-try-b,clock buffers and gates swapped to SLVT on the cts-3 database (trial; flop clock arrival 353.9 to 411.2 ps against 417.5 to 484.6 ps at SS with estimated wires),,,,,,

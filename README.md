@@ -51,7 +51,7 @@ database are named with their run below. Each miss is listed with its figure in 
 | Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 21 min of routing (run `route-6`) and after the ECO (run `eco-6`); DRC passes on the 141 windows drawn (53,993 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-6`, `eco-6`; `signoff run --only drc,lvs` on the final database (run `closure2-checks`) |
 | Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass | run `signoff-1` |
 | Static IR drop | 3% per rail | 3.39% VDD, 3.11% VSS, worst at the insert queue macro (missed); M7 straps now at half the pitch, not yet measured | run `signoff-1` |
-| Slew | 320 ps data, 60 ps clock | data: 568.9 ps, 1,723 pins over at SS (missed; the scan enable pins are no longer the worst); clock: not yet judged on this database (106.4 ps on 41 clock pins at TT on `signoff-1`) | `signoff run --only electrical` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
+| Slew | 320 ps data, 60 ps clock | data: 568.9 ps, 1,723 pins over at SS (missed; the scan enable pins are no longer the worst); clock: 64.0 ps on 64 clock pins at TT, SS and FF pass (missed; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 126, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (123 segments, 204 um on 80 nets on the routed database; 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-6` |
 | CI | passes with an empty HOME | pass in 19 min 10 s on five cores, the RTL checks beside the flow through global placement (24 min 45 s one after the other at `2a76399`; 40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `19cb638`, HOME empty |
 
@@ -120,7 +120,9 @@ or more swap.
   southwest pin (about 133 ps), five BUFx12 levels (about 190 ps), a BUFx8 leaf buffer and the
   leaf driver. A flatter tree of fewer, stronger levels has not been tried. The SRAM clock pins are
   the latest sinks; driving their buffers one tree level higher brought them from 465-494 to
-  379-426 ps in a trial on the tree database (run `cts-try-a`), not yet in a full run.
+  379-426 ps in a trial on the tree database (run `cts-try-a`), not yet in a full run. Clock
+  buffers and gates of the SLVT flavour took the flops' arrivals from 417.5-484.6 to 353.9-411.2
+  ps in another trial on that database (run `cts-try-b`, estimated wires), not yet committed.
 - The rules report counts 126 trunk segments below M6 beyond the 1 um pin-access box on the final
   database (123 on the routed one, 353 in `route-5`). Since the global routing stage routes the
   trunks again with M2 to M5 closed, the rest are the detailed router's via stacks from clock
