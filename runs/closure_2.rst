@@ -280,8 +280,7 @@ Later in the same run::
 
 The two shift hold paths start at a port. The flow's hold repair times shift paths only through
 the free scan enable in the functional constraints, so it does not see the shift mode's input
-budget on ``core_rst_n``. The worst slew pins are the 70 loads of one placement buffer (``net13558``, a BUFx5 driving AO21 inputs): slew is repaired at placement and at the tree stage on estimated wires, and not after routing. IR drop, clock slew and the
-routing check had not finished when this record was written.
+budget on ``core_rst_n``. The worst slew pins are the 70 loads of one placement buffer (``net13558``, a BUFx5 driving AO21 inputs): slew is repaired at placement and at the tree stage on estimated wires, and not after routing. The routing check had not finished when this record was written.
 
 Hand-off views
 --------------
@@ -307,3 +306,18 @@ On the tree database of ``cts-3`` with estimated wires, swapping the 2,685 clock
 from LVT to SLVT moved the flops' clock arrivals at SS from 417.5 to 484.6 ps (mean 452.6 ps) to
 353.9 to 411.2 ps (mean 383.6 ps). That alone does not reach 350 ps, so the next tree run should
 combine it with a flatter tree. The trial is not committed.
+
+The IR check passed after 5,016 s, its only failing item the stale pending row, now removed
+(``build/signoff/closure2/ir/VDD.log`` and ``VSS.log``)::
+
+    VDD.log:Worstcase IR drop: 1.87e-02 V
+    VDD.log:Percentage drop  : 2.67 %
+    VSS.log:Worstcase IR drop: 1.65e-02 V
+    VSS.log:Percentage drop  : 2.36 %
+
+The M7 straps at half the former pitch took the drop from 3.39% and 3.11% (``signoff-1``) under
+the 3% limit on both rails. The power and IR figures rest on the SRAMs' typical-only views and
+are estimates.
+
+CI on commit ``de25bae`` (synthesis with ``unbuffer``) passed again in 20 min 6 s, with the same
+shared machine.

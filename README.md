@@ -50,10 +50,10 @@ database are named with their run below. Each miss is listed with its figure in 
 | Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist of run `eco-6` |
 | Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 21 min of routing (run `route-6`) and after the ECO (run `eco-6`); DRC passes on the 141 windows drawn (53,993 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-6`, `eco-6`; `signoff run --only drc,lvs` on the final database (run `closure2-checks`) |
 | Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass | run `signoff-1` |
-| Static IR drop | 3% per rail | 3.39% VDD, 3.11% VSS, worst at the insert queue macro (missed); M7 straps now at half the pitch, not yet measured | run `signoff-1` |
+| Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch; 3.39% and 3.11% on `signoff-1` | `signoff run --only ir` on the final database of run `eco-6` (run `closure2-checks`) |
 | Slew | 320 ps data, 60 ps clock | data: 568.9 ps, 1,723 pins over at SS (missed; the scan enable pins are no longer the worst); clock: 64.0 ps on 64 clock pins at TT, SS and FF pass (missed; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 126, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (123 segments, 204 um on 80 nets on the routed database; 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-6` |
-| CI | passes with an empty HOME | pass in 19 min 10 s on five cores, the RTL checks beside the flow through global placement (24 min 45 s one after the other at `2a76399`; 40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `19cb638`, HOME empty |
+| CI | passes with an empty HOME | pass in 20 min 6 s on five cores with the RTL checks beside the flow through global placement (19 min 10 s at `19cb638`; 24 min 45 s one after the other at `2a76399`; 40 min at `2d5f340`), each beside a sign-off run on the same machine | `.ci/run` on a fresh clone of commit `de25bae`, HOME empty |
 
 ## Layout of the repository
 
@@ -152,6 +152,7 @@ or more swap.
   planted fault), and the Liberty models differ from the block at the ports by at most 40.4,
   28.5 and 22.2 ps at SS, TT and FF (`runs/closure2_views.txt`). They are not a release.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
-  the floorplan, not slack. CI took 19 min 10 s on five cores with an empty HOME at commit
-  `19cb638`, where the RTL checks run beside the flow through global placement (24 min 45 s one
-  after the other); the rehearsal shared the machine with a sign-off run.
+  the floorplan, not slack. CI took 20 min 6 s on five cores with an empty HOME at commit
+  `de25bae` (19 min 10 s at `19cb638`), where the RTL checks run beside the flow through global
+  placement (24 min 45 s one after the other); both rehearsals shared the machine with a sign-off
+  run.
