@@ -98,8 +98,10 @@ In scan shift both pins must be driven at 100 MHz from one tester source, in pha
 from core flops into fabric flops, and that step is timed as a synchronous transfer between the
 two trees.
 
-The insertion delay of ``core_clk``, from the pin to the block's registers, is
-(measured on the final database: to be filled) at the slow corner. The specification's limits
+The insertion delay of ``core_clk``, from the pin to the block's registers, is 486.7 ps at the
+slow corner, 371.3 ps at the typical and 307.0 ps at the fast corner on the final database of
+run ``eco-6`` (the latest sink is an SRAM clock pin, so the slow and fast figures are estimates);
+the slow and typical figures miss the specification's limit, and the block is not signed off. The specification's limits
 are 350 ps of insertion and 80 ps of skew. The timing models carry the insertion of each corner
 as the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the clock pins, so the SoC's
 clock tree can balance its own flops against the block's registers.
@@ -191,9 +193,9 @@ the reserved tracks, M5 and M6 straps every 5.4 um, and the M1 and M2 cell rails
 of every strap are in the LEF abstract.
 
 The specification's static drop limit is 3% of the supply per rail, shared between the block
-and the SoC, since their drops add. The block's own drop is
-(measured on the final database: to be filled), which leaves the rest of the 3% to the SoC's
-grid. The specification takes 6 mW for each of the four leaf banks, 3 mW for each of the four
+and the SoC, since their drops add. The block's own static drop is 2.67% on VDD and 2.36% on VSS with ideal supplies at its M9
+pins (run ``closure2-checks``, an estimate, since the SRAMs' power comes from their typical views),
+which leaves 0.33% and 0.64% of the 3% to the SoC's grid. The specification takes 6 mW for each of the four leaf banks, 3 mW for each of the four
 node banks and 2 mW for the queue macro, 38 mW in all (estimate). The power of the whole block at
 800 MHz is (measured on the final database: to be filled).
 
@@ -227,12 +229,15 @@ the netlist (``build/flow/scan/chains.txt``).
    * - Chain
      - Clock
      - Length (flops)
-   * - 0 to 6
+   * - 0 to 3
      - ``core_clk``
-     - (measured on the final database: to be filled)
+     - 2,304 each
+   * - 4 to 6
+     - ``core_clk``
+     - 2,303 each
    * - 7
      - ``core_clk``, then ``fabric_clk`` behind the lockup latch
-     - (measured on the final database: to be filled)
+     - 2,303
 
 The kit's scan flops have an inverting output only, so a chain of odd length inverts its data.
 Chain 7 holds the core flops first, then a lockup latch (``scan_lockup``, a DLLx1 open while
