@@ -10,8 +10,8 @@ to place, connect, time and test the block. The behaviour at the ports and regis
 Argentino-OCE interface document, and the sizes and margins behind the figures here are derived
 in the Physical plan.
 
-Figures marked ``(measured on the final database: to be filled)`` are measured on the final
-routed database and filled in from its views. Every timing figure at the slow and fast corners
+Measured figures come from the final database of closure pass 2 (runs ``eco-6`` and
+``closure2-checks``), which is not signed off. Every timing figure at the slow and fast corners
 that involves an SRAM macro is an estimate, because the kit has typical views only for the
 macros and every corner reads those.
 
@@ -197,7 +197,9 @@ and the SoC, since their drops add. The block's own static drop is 2.67% on VDD 
 pins (run ``closure2-checks``, an estimate, since the SRAMs' power comes from their typical views),
 which leaves 0.33% and 0.64% of the 3% to the SoC's grid. The specification takes 6 mW for each of the four leaf banks, 3 mW for each of the four
 node banks and 2 mW for the queue macro, 38 mW in all (estimate). The power of the whole block at
-800 MHz is (measured on the final database: to be filled).
+800 MHz is 72.6 mW at the typical corner with the activity of the sign-off command's own simulation (run ``closure2-checks``),
+60.7 mW of it in the macros, taken from the specification's figures above and the macros'
+Liberty, so the total is an estimate.
 
 Routing over the block
 ----------------------

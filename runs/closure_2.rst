@@ -280,7 +280,7 @@ Later in the same run::
 
 The two shift hold paths start at a port. The flow's hold repair times shift paths only through
 the free scan enable in the functional constraints, so it does not see the shift mode's input
-budget on ``core_rst_n``. The worst slew pins are the 70 loads of one placement buffer (``net13558``, a BUFx5 driving AO21 inputs): slew is repaired at placement and at the tree stage on estimated wires, and not after routing. The routing check had not finished when this record was written.
+budget on ``core_rst_n``. The worst slew pins are the 70 loads of one placement buffer (``net13558``, a BUFx5 driving AO21 inputs): slew is repaired at placement and at the tree stage on estimated wires, and not after routing. The routing check's result follows below.
 
 Hand-off views
 --------------
@@ -321,3 +321,12 @@ are estimates.
 
 CI on commit ``de25bae`` (synthesis with ``unbuffer``) passed again in 20 min 6 s, with the same
 shared machine.
+
+The routing check passed last, after 5,631 s, with the stale pending row its only failing item
+(removed), and the run ended ``SIGNOFF FAIL`` only because of the stale rows and the open slack,
+clocks and electrical items (``runs/closure2_signoff.txt``, written by
+``checks/report_excerpt.py``)::
+
+    figures: wire_length_um=1.2128e+06 power_mw=72.624 period_ns=1.25 setup_slack_ns=-0.034553 hold_slack_ns=-0.066292
+
+Of the 72.6 mW, 60.7 mW are the macros' estimated power.

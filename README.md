@@ -48,7 +48,7 @@ database are named with their run below. Each miss is listed with its figure in 
 | Global routing overflow | 0 | 0 after one extra iteration, with 50% of M2 and 35% of M3 kept free; setup -7.4 ps after repair at global routing | run `grt-5` |
 | SLVT share | 35% | 15.35% of logic cells | `make check-slvt-share` on the final database of run `eco-6` |
 | Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist of run `eco-6` |
-| Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 21 min of routing (run `route-6`) and after the ECO (run `eco-6`); DRC passes on the 141 windows drawn (53,993 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-6`, `eco-6`; `signoff run --only drc,lvs` on the final database (run `closure2-checks`) |
+| Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 21 min of routing (run `route-6`) and after the ECO (run `eco-6`); the sign-off command's routing check passes, DRC passes on the 141 windows drawn (53,993 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-6`, `eco-6`; `signoff run --only routing,drc,lvs` on the final database (run `closure2-checks`, excerpt `runs/closure2_signoff.txt`) |
 | Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass | run `signoff-1` |
 | Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch; 3.39% and 3.11% on `signoff-1` | `signoff run --only ir` on the final database of run `eco-6` (run `closure2-checks`) |
 | Slew | 320 ps data, 60 ps clock | data: 568.9 ps, 1,723 pins over at SS (missed; the scan enable pins are no longer the worst); clock: 64.0 ps on 64 clock pins at TT, SS and FF pass (missed; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
