@@ -20,8 +20,9 @@ final views from `183757c`. It routed to zero violations and closed hold on
 its routed database; setup (-34.6 ps after the ECO), shift hold on two reset paths, data slew,
 the clock tree's insertion, the
 rules report's trunk count, the utilization at the floorplan and the sustained rate are still
-missed. No whole `make signoff` has run on it; the sign-off command's checks that ran on its final
-database are named with their run below. Each miss is listed with its figure in `signoff/pending`.
+missed. No whole `make signoff` has run on it. On its final database the sign-off command's rtl, routing,
+DRC, LVS, IR and power checks pass and slack, clocks and electrical stay open (run
+`closure2-checks`, `--only`, so no sign-off; excerpt in `runs/closure2_signoff.txt`). Each miss is listed with its figure in `signoff/pending`.
 
 ## Targets and results
 
