@@ -22,7 +22,10 @@ the clock tree's insertion, the
 rules report's trunk count, the utilization at the floorplan and the sustained rate are still
 missed. No whole `make signoff` has run on it. On its final database the sign-off command's rtl, routing,
 DRC, LVS, IR and power checks pass and slack, clocks and electrical stay open (run
-`closure2-checks`, `--only`, so no sign-off; excerpt in `runs/closure2_signoff.txt`). Each miss is listed with its figure in `signoff/pending`.
+`closure2-checks`, `--only`, so no sign-off; excerpt in `runs/closure2_signoff.txt`). Each miss is listed with its figure in `signoff/pending`. The last whole run is still
+`signoff-1`, but the pending rows follow run `closure2-checks` for every check it ran: the rows of
+rtl, routing, DRC, LVS and IR were removed because those checks pass on the current final
+database.
 
 ## Targets and results
 
@@ -54,7 +57,7 @@ DRC, LVS, IR and power checks pass and slack, clocks and electrical stay open (r
 | Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch; 3.39% and 3.11% on `signoff-1` | `signoff run --only ir` on the final database of run `eco-6` (run `closure2-checks`) |
 | Slew | 320 ps data, 60 ps clock | data: 568.9 ps, 1,723 pins over at SS (missed; the scan enable pins are no longer the worst); clock: 64.0 ps on 64 clock pins at TT, SS and FF pass (missed; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 126, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (123 segments, 204 um on 80 nets on the routed database; 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-6` |
-| CI | passes with an empty HOME | pass in 20 min 6 s on five cores with the RTL checks beside the flow through global placement (19 min 10 s at `19cb638`; 24 min 45 s one after the other at `2a76399`; 40 min at `2d5f340`), each beside a sign-off run on the same machine | `.ci/run` on a fresh clone of commit `de25bae`, HOME empty |
+| CI | passes with an empty HOME, aim 20 min | pass in 21 min 36 s on five cores with the RTL checks beside the flow through global placement (20 min 6 s at `de25bae` and 19 min 10 s at `19cb638`, each beside a sign-off run; 24 min 45 s one after the other at `2a76399`; 40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `fa0e195`, HOME empty |
 
 ## Layout of the repository
 
@@ -153,7 +156,6 @@ or more swap.
   planted fault), and the Liberty models differ from the block at the ports by at most 40.4,
   28.5 and 22.2 ps at SS, TT and FF (`runs/closure2_views.txt`). They are not a release.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
-  the floorplan, not slack. CI took 20 min 6 s on five cores with an empty HOME at commit
-  `de25bae` (19 min 10 s at `19cb638`), where the RTL checks run beside the flow through global
-  placement (24 min 45 s one after the other); both rehearsals shared the machine with a sign-off
-  run.
+  the floorplan, not slack. CI took 21 min 36 s on five cores with an empty HOME at commit
+  `fa0e195`, where the RTL checks run beside the flow through global placement (24 min 45 s one
+  after the other), still above the aim of 20 minutes.
