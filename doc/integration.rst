@@ -49,7 +49,7 @@ the southwest corner. The exact position of every pin is in the LEF abstract, an
    * - South
      - M5
      - ``core_clk``
-     - x = 3.0
+     - x = 2.988
    * - South
      - M5
      - ``ahb_*`` (86), ``fabric_clk``, ``fabric_rst_n``
@@ -64,7 +64,7 @@ the east. Pins keep at least two tracks between them. Every port has a buffer of
 the block, so the SoC sees one input pin or one driver per port.
 
 ``core_clk`` enters at the southwest corner, where the SoC's clock spine ends. Its pin is an M5
-shape 0.024 um wide and 0.5 um long whose centre line is at x = 3.0 um on the south edge.
+shape 0.024 um wide and 0.5 um long whose centre line is at x = 2.988 um on the south edge, on an M5 track.
 
 Clocks
 ------

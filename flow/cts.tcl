@@ -4,6 +4,11 @@ source flow/platform.tcl
 set out_dir $build_dir/cts
 file mkdir $out_dir
 
+# Clock cells are SLVT: on the tree database of run cts-3, with placement estimates at the slow
+# corner, LVT clock cells gave 493.5 ps of insertion, and SLVT ones with stronger tree buffers
+# and 50 um leaf clusters 374.0 ps with 61.4 ps of skew (trials t0 to t7 of closure pass 3).
+set clock_vt SL
+
 read_kit {slow fast}
 read_db $build_dir/3_scan.odb
 read_sdc flow/oce_func.sdc
@@ -50,8 +55,8 @@ puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 set dbu [$block getDbUnitsPerMicron]
 set leaf_size 16
 set leaf_span [expr {24 * $dbu}]
-set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_$primary_vt]
-set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_$clock_vt]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
 
 # Groups of at most leaf_size sinks within leaf_span (half perimeter), by halving the longer side
 proc split_sinks {sinks} {
@@ -275,18 +280,19 @@ puts "cts: scan chains reordered by leaf driver, $removed buffers on former shif
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 repair_clock_inverters
-set clock_buffers [list BUFx4_ASAP7_75t_$primary_vt BUFx8_ASAP7_75t_$primary_vt BUFx12_ASAP7_75t_$primary_vt]
-clock_tree_synthesis -clk_nets {core_clk fabric_clk} -root_buf BUFx12_ASAP7_75t_$primary_vt \
+# Leaf clusters of 80 um put up to 65 ps of wire behind their buffers, so they span 50 um.
+set clock_buffers [list BUFx8_ASAP7_75t_$clock_vt BUFx12_ASAP7_75t_$clock_vt BUFx16f_ASAP7_75t_$clock_vt]
+clock_tree_synthesis -clk_nets {core_clk fabric_clk} -root_buf BUFx16f_ASAP7_75t_$clock_vt \
   -buf_list $clock_buffers -sink_clustering_enable -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 80 -balance_levels
+  -sink_clustering_max_diameter 50 -balance_levels
 
 # Trunk from the clock pin
 # The builder puts its root buffer at the centre of the sinks, about 250 um from the southwest
 # pin, and the port's driver then drives that wire (112 ps at the slow corner). A buffer at the
 # pin and repeaters every 80 um or so along the way take its place.
 proc pin_trunk {port} {
-  global block dbu primary_vt
-  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_vt]
+  global block dbu clock_vt
+  set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$clock_vt]
   set net [[$block findBTerm $port] getNet]
   set root [[lindex [$net getITerms] 0] getInst]
   set pin_box [[$block findBTerm $port] getBBox]
@@ -384,7 +390,7 @@ foreach entry $macro_clocks {
   if {$leaf_input eq "NULL"} {
     set leaf_input [$leaf_buffer findITerm CLK]
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt] clkbuf_sram_$sram_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_$clock_vt] clkbuf_sram_$sram_buffer]
   set net [odb::dbNet_create $block clknet_sram_$sram_buffer]
   incr sram_buffer
   set tap [$leaf_input getNet]
@@ -423,7 +429,7 @@ estimate_parasitics -placement
 set core_mean [mean_clock_arrival core_clk slow]
 set fabric_mean [mean_clock_arrival fabric_clk slow]
 set fabric_root [[$block findBTerm fabric_clk] getNet]
-set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_vt]
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_vt]
 set pin_box [[$block findBTerm fabric_clk] getBBox]
 proc add_chain_buffer {stage} {
   global block fabric_root chain_master pin_box dbu
@@ -474,6 +480,14 @@ report_clock_skew
 puts [format "cts: before repair, setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 write_db $out_dir/4_tree.odb
+
+# The reset pins keep their hold checks for repair: in shift they are timed for hold from the
+# tester's edge, and the synchronizers' first flops, reached without a buffer, missed it (-66.3 ps
+# at the slow corner on two endpoints in run closure2-checks) while the functional constraints
+# leave their hold false.
+foreach port {core_rst_n fabric_rst_n} {
+  unset_path_exceptions -hold -from [get_ports $port]
+}
 
 # Repair
 # Hold first at both corners, with a margin for the step from estimated to extracted wires; setup

@@ -80,6 +80,15 @@ if {[llength [get_clocks -quiet core_clk]] && [llength [get_clocks -quiet fabric
 } else {
   step "no core_clk and fabric_clk pair, no crossing hold checks restored"
 }
+# The reset pins keep their hold checks as well: in shift they are timed for hold from the
+# tester's edge, and the synchronizers' first flops, reached without a buffer, missed it (-66.3 ps
+# at the slow corner on two endpoints in run closure2-checks) while the functional constraints
+# leave their hold false.
+foreach port {core_rst_n fabric_rst_n} {
+  if {[llength [get_ports -quiet $port]]} {
+    unset_path_exceptions -hold -from [get_ports $port]
+  }
+}
 set_propagated_clock [all_clocks]
 set_kit_rc
 set_kit_dont_use
@@ -167,6 +176,12 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 read_extracted $out_dir/5_route.spef
 global_route -start_incremental
+# Slew and load on the extracted wires come first, so that hold and setup repair time the new
+# buffers. A stop here keeps the netlist as far as it got, as for the repairs below.
+if {[catch {repair_design -slew_margin 0 -cap_margin 0} message]} {
+  step "slew repair stopped: $message"
+}
+step "slew repair done"
 repair_timing -hold -hold_margin 10 -allow_setup_violations
 step "hold repair done"
 # The global router of a session that starts from a routed database holds the routes but not its
@@ -326,6 +341,7 @@ extract_parasitics -ext_model_file $rc_rules
 write_spef $out_dir/5_eco.spef
 read_extracted $out_dir/5_eco.spef
 set after [report_timing 5_eco]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_eco_electrical.txt
 
 set summary [open $out_dir/5_eco_summary.txt w]
 puts $summary [format "%-26s %12s %12s" "" "routed" "after ECO"]

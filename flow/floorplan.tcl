@@ -140,8 +140,11 @@ set test_low [expr {0.55 * $die_width}]
 set test_high [expr {0.70 * $die_width}]
 set_io_pin_constraint -region bottom:$test_low-$test_high \
   -pin_names [get_ports {scan_en test_mode scan_in[*] scan_out[*]}]
-# The pin's centre sits half its length inside the die, so that its whole shape is inside.
-place_pin -pin_name core_clk -layer M5 -location [list 3.0 0.25] -pin_size {0.024 0.5}
+# The pin's centre sits half its length inside the die, so that its whole shape is inside, and on
+# the M5 track nearest 3 um (offset 0.012 um, pitch 0.048 um). Off the tracks at x = 3.0 um the
+# router reached it by an access point of its own (DRT-0422) and an ECO read its stored wire as
+# open (DRT-0206 in run eco-5).
+place_pin -pin_name core_clk -layer M5 -location [list 2.988 0.25] -pin_size {0.024 0.5}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude top:0-$die_width
 

@@ -54,6 +54,16 @@ global_route -congestion_iterations 30 -congestion_report_file $out_dir/5_global
 estimate_parasitics -global_routing
 report_worst "global route"
 
+# Slew and load repair
+# Placement repairs slew on wires estimated from the placement, and the routed wires are longer:
+# on the final database of closure pass 2 1,723 pins were over the 320 ps slew limit at the slow
+# corner, the worst the 70 loads of one placement buffer. Repair on the global routes, with a
+# margin for the step to extracted wires, comes before setup repair so that the new buffers are
+# timed there.
+repair_design -slew_margin 20 -cap_margin 20
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_global_electrical.txt
+report_worst "slew repair"
+
 # Setup repair
 # At global routing the worst paths lost about 100 ps against the tree stage's estimate, and an
 # ECO on the routed database then changed 8,696 nets for the router. Repair here touches no
