@@ -1691,6 +1691,8 @@ module oce_tb;
       real length;
       traffic.reg_write(REG_ORIGIN_X, 32'h1_2345 + round);
       wait_cycles(stimulus.range(200, 700));
+      if (round % 3 == 1)
+        hold_last_beat();
       #(stimulus.range(1, 99) * core_period / 100.0);
       off_fabric_edge();
       length = round < 3 ? RESET_MINIMUM_NS : RESET_MINIMUM_NS + stimulus.range(0, 60);
@@ -1723,10 +1725,13 @@ module oce_tb;
           ahb_settle();
         end
         1: begin
-          // fabric alone: the streams carry on, the first access after it is refused
+          // fabric alone: the held result ends inside it, the first access after it is refused
           results_before = results_done;
           fabric_rst_n = 0;
           #(12.0);
+
+          // the slave's synchronizer has acted by now, so the result crosses a slave in reset
+          ready_mode = 0;
           id = traffic.ahb_issue(1, TRANS_NONSEQ, 0, REG_ID, 3'd2, 0);
           ahb_wait(id);
           if ($realtime < fall + length)
@@ -1736,11 +1741,13 @@ module oce_tb;
           @(posedge fabric_clk);
           #0.2;
           fabric_rst_n = 1;
+          $display("resets: %0d results delivered during the slave reset", results_done - results_before);
+          if (results_done == results_before)
+            fail("no result delivered during a fabric reset");
+          ready_mode = 1;
           ahb_wait(id);
           if (!ahb_error[id])
             fail("OKAY to a transfer in the first cycle after the slave's reset");
-          if (results_done == results_before)
-            fail("no result delivered during a fabric reset");
           repeat (4) @(posedge fabric_clk);
           traffic.expect_read(REG_ORIGIN_X, 32'h1_2345 + round);
           traffic.expect_read(REG_ID, 32'h4F43_4501);
@@ -1772,6 +1779,28 @@ module oce_tb;
     check_counters();
     test_slave_reset_edges();
     test_reset_sweep();
+  endtask
+
+  // Step result_ready one beat at a time until the last beat of a result is offered, then
+  // hold it low. That result is then due in the first cycle that result_ready is high, so it
+  // must end inside a slave reset that starts now, however busy the walkers are.
+  task automatic hold_last_beat();
+    int waited;
+    waited = 0;
+    ready_mode = 4;
+    forever begin
+      @(negedge core_clk);
+      if (result_ready === 1'b1)
+        ready_mode = 4;
+      else if (result_valid === 1'b1 && result_data[108] === 1'b1)
+        break;
+      else if (result_valid === 1'b1)
+        ready_mode = 0;
+      waited++;
+      if (waited > 20000)
+        fail("bench: no last result beat offered for 20000 cycles");
+    end
+    ready_mode = 4;
   endtask
 
   // a transfer at each of the first four fabric edges after a slave reset, then transfers inside one
