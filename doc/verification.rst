@@ -153,7 +153,14 @@ are numbered as in the design review.
      - The run starts from random flop and memory contents with both resets at the minimum
        40 ns. Each reset alone and both together in mid-traffic, at the minimum length and
        longer. Accesses during the core reset. An AHB transfer and a stream offer in the first
-       cycle after each reset. The streams keep running through a slave reset. Next, a read and
+       cycle after each reset. Before each slave reset alone, ``result_ready`` takes one beat at
+       a time until the last beat of a result is offered, and then stays low. It rises 12 ns into
+       the reset, after the slave's synchronizer has acted, and that result must end before the
+       reset does, while queries and inserts are still offered. This holds on every seed, since
+       the result is due as soon as ``result_ready`` is high. It shows the result stream
+       moving during a slave reset, but not the walkers, because the interface document gives
+       no latency under traffic. Results of queries accepted around the reset are checked
+       after it like any others. Next, a read and
        a write of ``RADIUS`` are offered at each of the first four ``fabric_clk`` edges after a
        slave reset, one per reset. The first two edges must give ERROR with no effect, the
        third may give either, and the fourth must give OKAY with the right data. A write and a
@@ -252,6 +259,16 @@ in its time.
        a dead entry stays dead. Every later check therefore skips it, as if it had been
        cleared. A new query clears the whole stack when it is dispatched, and that clear is
        not affected.
+
+What the bench leaves out
+-------------------------
+
+The bench builds the top as frozen, with four walkers, and no run uses another value of
+``WALKERS``. In a trial copy with six walkers the latency run failed, since a query that shared
+its walker took 46 cycles against 33 alone, over the 12-cycle allowance, and the workload gave
+82.3 walker-cycles per query (Sustained query rate: three attempts, Other findings). The other
+values of the parameter's range are therefore untested and are not known to meet the
+specification.
 
 Checks of the layout
 --------------------
