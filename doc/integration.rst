@@ -10,8 +10,8 @@ to place, connect, time and test the block. The behaviour at the ports and regis
 Argentino-OCE interface document, and the sizes and margins behind the figures here are derived
 in the Physical plan.
 
-Measured figures come from the final database of closure pass 2 (runs ``eco-6`` and
-``closure2-checks``), which is not signed off. Every timing figure at the slow and fast corners
+Measured figures come from the final database of closure pass 3 (runs ``eco-7`` and
+``closure3-checks``), which is not signed off. Every timing figure at the slow and fast corners
 that involves an SRAM macro is an estimate, because the kit has typical views only for the
 macros and every corner reads those.
 
@@ -98,10 +98,11 @@ In scan shift both pins must be driven at 100 MHz from one tester source, in pha
 from core flops into fabric flops, and that step is timed as a synchronous transfer between the
 two trees.
 
-The insertion delay of ``core_clk``, from the pin to the block's registers, is 486.7 ps at the
-slow corner, 371.3 ps at the typical and 307.0 ps at the fast corner on the final database of
-run ``eco-6`` (the latest sink is an SRAM clock pin, so the slow and fast figures are estimates);
-the slow and typical figures miss the specification's limit, and the block is not signed off. The specification's limits
+The insertion delay of ``core_clk``, from the pin to the block's registers, is 378.5 ps at the
+slow corner, 304.3 ps at the typical and 267.8 ps at the fast corner on the final database of
+run ``eco-7``, with 65.1, 54.7 and 52.3 ps of skew. The earliest sink is an SRAM clock pin, so
+the skew at the slow and fast corners is an estimate. The slow figure misses the
+specification's limit, and the block is not signed off. The specification's limits
 are 350 ps of insertion and 80 ps of skew. The timing models carry the insertion of each corner
 as the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the clock pins, so the SoC's
 clock tree can balance its own flops against the block's registers.
@@ -194,10 +195,10 @@ of every strap are in the LEF abstract.
 
 The specification's static drop limit is 3% of the supply per rail, shared between the block
 and the SoC, since their drops add. The block's own static drop is 2.67% on VDD and 2.36% on VSS with ideal supplies at its M9
-pins (run ``closure2-checks``, an estimate, since the SRAMs' power comes from their typical views),
+pins (run ``closure3-checks``, an estimate, since the SRAMs' power comes from their typical views),
 which leaves 0.33% and 0.64% of the 3% to the SoC's grid. The specification takes 6 mW for each of the four leaf banks, 3 mW for each of the four
 node banks and 2 mW for the queue macro, 38 mW in all (estimate). The power of the whole block at
-800 MHz is 72.6 mW at the typical corner with the activity of the sign-off command's own simulation (run ``closure2-checks``),
+800 MHz is 74.6 mW at the typical corner with the activity of the sign-off command's own simulation (run ``closure3-checks``),
 60.7 mW of it in the macros, taken from the specification's figures above and the macros'
 Liberty, so the total is an estimate.
 

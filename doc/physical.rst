@@ -226,9 +226,9 @@ Below each tap two levels of leaf drivers and the clock gates add about 120 ps o
 totals about 310 ps, leaving only 40 ps of the insertion budget, so the outline cannot grow
 much further without a faster trunk (wider wire or an H-tree from the core centre fed by one
 long M7 run). The skew budget of 80 ps is shared
-between the taps (40 ps, set by balancing the trunk) and the leaf levels (40 ps). The leaf and
-clock buffers are LVT, the first flavour named, and count in the 35% SLVT limit only where timing
-repair swaps them.
+between the taps (40 ps, set by balancing the trunk) and the leaf levels (40 ps). The clock
+buffers and gates are SLVT, since with LVT ones the tree as built (below) stayed about 120 ps over
+the insertion limit at the slow corner. About 2,800 clock cells count in the 35% SLVT limit.
 
 The SRAM clock pins hang on the register tree. The leaf banks' clock pins sit at the north end
 of the row, the farthest sinks from the clock pin, so their taps take the longest trunk branch.
@@ -298,7 +298,7 @@ structure in three steps.
 
 First, every flop gets a leaf driver beside it. Each clock gate's flops are split into groups of
 at most 16 within 24 um (half perimeter), by halving the longer side of their box, and each group
-gets its own copy of the gate (ICGx2, LVT) at its centre, with the gate's enable and test inputs.
+gets its own copy of the gate (ICGx2) at its centre, with the gate's enable and test inputs.
 The flops without a gate get a BUFx4 leaf buffer per group in the same way. Run ``cts-2`` gave
 2,146 copies of the 206 gates and 212 leaf buffers. The copies multiply the fanout of each
 enable, so the enables are buffered right away. A copy's clock arrives one leaf driver ahead of
@@ -311,11 +311,15 @@ shift paths then run between flops of one driver. In run ``cts-2``, before this 
 trial on that database.
 
 Third, the tree builder runs on the two root nets only, so it drives the leaf drivers' inputs in
-clusters of up to 20 within 80 um and builds nothing below them. A BUFx16f at the ``core_clk``
+clusters of up to 20 within 50 um and builds nothing below them. Its buffers are BUFx8 to BUFx16f
+with a BUFx16f root. Clusters of 80 um put up to 65 ps of wire behind their buffers, and on the
+tree database of run ``cts-3`` the SLVT tree with 50 um clusters reached 374.0 ps of insertion
+and 61.4 ps of skew at the slow corner with estimated wires, against 493.5 ps and 76.0 ps for
+the LVT tree of that run (Closure pass 3, Clock tree trials). A BUFx16f at the ``core_clk``
 pin and repeaters every 80 um carry the clock to the builder's root at the centre of the sinks,
 a wire that the port's driver had driven (112 ps at the slow corner). The SRAM clock pins are
-taken off the net before the tree and each gets a BUFx12 beside the pin, driven from the net into
-its nearest leaf driver. The ``fabric_clk`` tree gets a chain of BUFx4 at its pin that brings its
+taken off the net before the tree and each gets a BUFx12 beside the pin, driven from the tree
+one level above its nearest leaf driver. The ``fabric_clk`` tree gets a chain of BUFx4 at its pin that brings its
 mean arrival to the core tree's at the slow corner, since the tester drives both pins from one
 source in shift. In run ``cts-2`` (before the pin buffer and the repeaters) the tree was six
 buffers and a leaf driver deep, with mean arrivals of 441.3 ps (core) and 451.1 ps (fabric, 13

@@ -42,3 +42,18 @@ eco-5,ECO on route-6 (495 hold buffers and 101 resized; stopped after three rout
 eco-6,ECO on route-6 with nets of off-track block pins routed anew (1333 nets rerouted in 42 min; 0 violations),-34.6,-1025,5.4,,0,
 closure2-checks,signoff run --only rtl parasitics slack clocks electrical power ir drc lvs routing on the final database of eco-6 (rtl drc lvs pass; shift hold -66.3 ps on 2 endpoints),-34.6,-1025,-66.3,,,
 cts-try-b,clock buffers and gates swapped to SLVT on the cts-3 database (trial; flop clock arrival 353.9 to 411.2 ps against 417.5 to 484.6 ps at SS with estimated wires),,,,,,
+cts-try-c0,clock tree check on the tree database of run cts-3 at SS with placement estimates (LVT clock cells; 493.5 ps insertion and 76.0 ps skew),,,,,,
+cts-try-c1,SLVT clock cells on the scanned database of run scan-2 (trial; 426.7 ps insertion and 101.9 ps skew at SS with placement estimates; SRAMs earliest),,,,,,
+cts-try-c2,SLVT clock cells with clusters of 40 in 110 um (trial; 461.9 ps and 142.1 ps),,,,,,
+cts-try-c3,SLVT clock cells with BUFx8 to BUFx16f and clusters of 40 in 110 um (trial; 402.8 ps and 92.3 ps),,,,,,
+cts-try-c4,SLVT clock cells with BUFx8 to BUFx16f and clusters of 20 in 80 um (trial; 385.7 ps and 75.8 ps),,,,,,
+cts-try-c5,SLVT clock cells with BUFx12 and BUFx16f and clusters of 30 in 100 um (trial; 406.7 ps and 96.6 ps),,,,,,
+cts-try-c6,SLVT clock cells with BUFx8 to BUFx16f and clusters of 20 in 50 um (trial; 374.0 ps and 61.4 ps; taken into the stage),,,,,,
+cts-try-c7,SLVT clock cells with BUFx8 to BUFx16f and clusters of 12 in 40 um (trial; 375.2 ps and 60.0 ps),,,,,,
+synth-4,synthesis with ABC unbuffer after sizing from an empty build folder (133298 cells; 142 mapping buffers; floorplan 51.0%),,,,,,18897
+place-4,placement at density 0.52 routability-driven (netlist of synth-4; 156856 cells),-30.0,-799,12.6,,,
+cts-4,clock tree of SLVT cells with 50 um clusters (mean arrival core 323.2 ps and fabric 316.9 ps at SS estimated; 1640 hold buffers),-8.1,-26,,,,
+grt-6,global route with slew repair and setup repair on the global routes and the trunks routed again on M6 and M7 (trunk guides below M6 508 to 0),-24.8,-177,0.1,0,,
+route-7,detailed route from grt-6 at eight threads (5 passes in 1 h 19 min; first pass 23 min and 40823 violations; 47.8 GB peak),-68.7,-3649,-7.0,,0,
+eco-7,ECO on route-7 with slew repair on the extracted wires (8 slew buffers; 288 hold buffers; 52 resized; 762 nets rerouted in 45 min; 0 violations),-30.0,-936,-0.4,,0,
+closure3-checks,signoff run --only rtl parasitics slack clocks electrical power ir drc lvs routing on the final database of eco-7 (rtl drc lvs parasitics power pass; slew on 110 clock gate test inputs; shift hold -0.4 ps at FF on 1 endpoint),-30.0,-936,-0.4,,,

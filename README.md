@@ -6,58 +6,57 @@ five-nearest-neighbour queries against it while new points are inserted, at 800 
 ASAP7. The top level is `oce`, implemented flat, with query and insert streams on the west
 edge, results on the east and an AHB-Lite slave for configuration on the south.
 
-![final layout](runs/closure2_final.png)
+![final layout](runs/closure3_final.png)
 
-The picture is the final database of closure pass 2 (run `eco-6` with fill, run record "Closure
-pass 2"): the macro row along the north edge, the logic band below it, the insert queue macro at
+The picture is the final database of closure pass 3 (run `eco-7` with fill, run record "Closure
+pass 3"): the macro row along the north edge, the logic band below it, the insert queue macro at
 the west end.
 
 **Status: not signed off.** The last whole sign-off is run `signoff-1` (SIGNOFF FAIL, commit
-`2d5f340`, run record "Detailed routing and the first whole sign-off"). Closure pass 2 (run record
-"Closure pass 2") rebuilt every stage from synthesis to the final views: the stages up to the
-tree ran from commit `2a76399`, global and detailed routing from `fdf3a61`, and the ECO and the
-final views from `183757c`. It routed to zero violations and closed hold on
-its routed database; setup (-34.6 ps after the ECO), shift hold on two reset paths, data slew,
-the clock tree's insertion, the
-rules report's trunk count, the utilization at the floorplan and the sustained rate are still
-missed. No whole `make signoff` has run on it. On its final database the sign-off command's rtl, routing,
-DRC, LVS, IR and power checks pass and slack, clocks and electrical stay open (run
-`closure2-checks`, `--only`, so no sign-off; excerpt in `runs/closure2_signoff.txt`). Each miss is listed with its figure in `signoff/pending`. The last whole run is still
-`signoff-1`, but the pending rows follow run `closure2-checks` for every check it ran: the rows of
-rtl, routing, DRC, LVS and IR were removed because those checks pass on the current final
-database.
+`2d5f340`, run record "Detailed routing and the first whole sign-off"). Closure pass 3 (run record
+"Closure pass 3") rebuilt every stage from synthesis to the final database with an empty build
+folder at commit `11857c4`; no flow input has changed since. It routed to zero violations, and on
+its final database the sign-off command's rtl, routing, DRC, LVS, parasitics, IR and power checks pass, every item of the clocks check passes (the check failed only on
+its pending row, now removed), and slack (setup -30.0 ps on 123 endpoints, shift hold -0.4 ps on one) and electrical (slew on 110
+clock gate test inputs) stay open (run `closure3-checks`, `--only`, so no sign-off; excerpt in
+`runs/closure3_signoff.txt`). Of the project's own checks, utilization, SLVT share, reset X,
+scan shift and the clock skew pass, and the insertion delay at SS (378.5 ps) and the rules
+report's trunk count (139) miss. The sustained rate misses after three attempts. No whole `make
+signoff` has run on this pass. Each miss is listed with its figure, cause and attempts in
+`signoff/pending`, whose rows follow run `closure3-checks` for every check it ran.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 15 of 15 items pass | run `mutants-tb2`'s bench at commit `61d69b0` |
+| Bench runs (RTL) | all pass | 15 of 15 items pass (the resets run now holds a result across the slave reset, so it no longer passes or fails by seed) | `signoff run --only lock,design,bench,coverage,mutants` in the CI rehearsal of commit `ed37c28` |
 | Query latency, uncontended | 44 cycles | 44 | bench `test=latency`, commit `61d69b0` |
 | Query latency beside a second query in its walker | 12 cycles over alone | 9 cycles over alone | bench `test=latency`, commit `61d69b0` |
-| Walker-cycles per query, sustained | 48 | 62.5 (missed); about 51.9 in a trial of the shared leaf scan, not implemented | bench `test=workload`, commit `6592c92`; Shared leaf scan proposal |
+| Walker-cycles per query, sustained | 48 | 62.48 (missed); trials of three attempts: shared leaf scan about 51.9, a context that leaves its scan at the grant 55.8 to 56.3, a deferred refused leaf 62.3 to 62.9 | bench `test=workload` in the CI rehearsal of `ed37c28`; run record "Sustained query rate: three attempts" |
 | Insert interval, sustained | 32 cycles | 32 | bench `test=workload`, commit `6592c92` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors are argued in the verification plan | run `mutants-tb2`, commit `61d69b0` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors are argued in the verification plan | `signoff run --only mutants` in the CI rehearsal of `ed37c28` (as run `mutants-tb2`) |
 | Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | `signoff run --only coverage`, RTL of commit `6592c92` |
-| Synthesized cells | 1.5 times the planned 142,000 (213,000) | 145,030 with equal registers kept apart, 11,754 of them mapping buffers that placement removes (run `synth-3`); 133,298 with those buffers taken out in synthesis (commit after this pass, trial build, not yet placed) | `synth_stat.txt` of each |
-| Die area | 67,213 um2 | 67,212.6 um2 (317.52 x 211.68 um, typed into the floorplan) | run `synth-3`'s floorplan |
-| Utilization at floorplan | 52% | 52.3% (run `synth-3`, missed: 1.3 points are mapping buffers that placement removes); 50.99% with ABC's `unbuffer` after sizing (trial build; the RTL comparison passes on it) | floorplan logs |
-| RTL comparison | pass | pass on the final netlist (registers and outputs proved, 918 of 57,085 compare points rest on 20,000 random cycles); 12,162 of 16,101 registers differed on `signoff-1` | `signoff run --only rtl` on the final database of run `eco-6` (run `closure2-checks`) |
-| Scan chains | eight, lengths within one flop | 2,304 or 2,303 flops, reordered by leaf driver at the tree stage; all eight shift correctly on the final netlist (0 of 8 fail, 4,865 cycles) | runs `scan-2`, `cts-3`; `make scan-shift` on the final netlist of run `eco-6` |
-| Setup WNS at SS (func) | 0 | -34.6 ps on 120 of 40,550 endpoints on the final database (same figure in the ECO's own report; -61.9 ps and 254 endpoints on the routed database of `route-6`; -7.4 ps at global routing, run `grt-5`); -233.5 ps on `signoff-1` (missed) | `signoff run --only slack` on the final database of run `eco-6` (run `closure2-checks`); runs `grt-5`, `signoff-1` |
-| Hold WNS (func and shift, SS, TT, FF) | 0 | functional: pass at SS, TT and FF; shift: -66.3, -54.6, -47.7 ps at SS, TT, FF on 2 endpoints, `core_rst_n` to the core reset synchronizer (missed); on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | `signoff run --only slack` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
-| Mean clock arrival, core and fabric, at SS | balanced for shift | 419.8 and 409.3 ps, estimated wires, 12 chain buffers (run `cts-3`); about 505 and 72 ps on `signoff-1` | runs `cts-3`, `signoff-1` |
-| Insertion delay at SS, FF, TT | 350 ps | 486.7, 307.0, 371.3 ps on the final database, extracted wires (SS and TT missed; earliest flop 406.9 ps at SS on the routed database); 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree` on the final database of run `eco-6`; run `signoff-1` |
-| Skew at SS, FF, TT | 80 ps | 80.4, 57.9, 65.4 ps on the final database, extracted wires (SS missed by 0.4 ps); 139.1, 100.0, 113.2 ps on `signoff-1` | as above |
-| Hold buffers after the tree | as few as the skew needs | 3,680 (run `cts-3`, chains reordered by leaf driver), against 10,881 (run `cts-2`) and 14,454 (run `cts-1`) | runs `cts-3`, `cts-2`, `cts-1` |
-| Global routing overflow | 0 | 0 after one extra iteration, with 50% of M2 and 35% of M3 kept free; setup -7.4 ps after repair at global routing | run `grt-5` |
-| SLVT share | 35% | 15.35% of logic cells | `make check-slvt-share` on the final database of run `eco-6` |
-| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist of run `eco-6` |
-| Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 21 min of routing (run `route-6`) and after the ECO (run `eco-6`); the sign-off command's routing check passes, DRC passes on the 141 windows drawn (53,993 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-6`, `eco-6`; `signoff run --only routing,drc,lvs` on the final database (run `closure2-checks`, excerpt `runs/closure2_signoff.txt`) |
+| Synthesized cells | 1.5 times the planned 142,000 (213,000) | 133,298 with 142 mapping buffers (ABC `unbuffer` after sizing; 145,030 with 11,754 buffers in run `synth-3`) | `synth_stat.txt` of run `synth-4` |
+| Die area | 67,213 um2 | 67,212.6 um2 (317.52 x 211.68 um, typed into the floorplan) | run `synth-4`'s floorplan |
+| Utilization at floorplan | 52% | 51.0% (50.99% by the own check; 52.3% in run `synth-3`) | `make check-utilization`, run `synth-4`'s floorplan |
+| RTL comparison | pass | pass on the final netlist (registers and outputs proved, 423 of 57,085 compare points rest on 20,000 random cycles); 12,162 of 16,101 registers differed on `signoff-1` | `signoff run --only rtl` on the final database of run `eco-7` (run `closure3-checks`) |
+| Scan chains | eight, lengths within one flop | 2,304 or 2,303 flops, reordered by leaf driver at the tree stage; all eight shift correctly on the final netlist (0 of 8 fail, 4,865 cycles) | `make scan-shift` on the final netlist of run `eco-7` |
+| Setup WNS at SS (func) | 0 | -30.0 ps on 123 of 40,667 endpoints on the final database (-68.7 ps and 355 endpoints on the routed database of `route-7`; -24.8 ps at global routing, run `grt-6`; -34.6 ps in closure pass 2); -233.5 ps on `signoff-1` (missed) | `signoff run --only slack` on the final database of run `eco-7` (run `closure3-checks`); runs `grt-6`, `signoff-1` |
+| Hold WNS (func and shift, SS, TT, FF) | 0 | functional: pass at SS, TT and FF; shift: pass at SS and TT, -0.4 ps at FF on 1 endpoint (`register_write_data[2]` to an origin register) (missed); the reset synchronizer paths that missed by 66.3 ps in closure pass 2 pass; on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | `signoff run --only slack` on the final database of run `eco-7` (run `closure3-checks`); run `signoff-1` |
+| Mean clock arrival, core and fabric, at SS | balanced for shift | 323.2 and 316.9 ps, estimated wires, 11 chain buffers (run `cts-4`); about 505 and 72 ps on `signoff-1` | runs `cts-4`, `signoff-1` |
+| Insertion delay at SS, FF, TT | 350 ps | 378.5, 267.8, 304.3 ps on the final database, extracted wires (SS missed; FF and TT pass); 486.7, 307.0, 371.3 ps in closure pass 2; 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree` on the final database of run `eco-7`; run `signoff-1` |
+| Skew at SS, FF, TT | 80 ps | 65.1, 52.3, 54.7 ps on the final database, extracted wires (pass); 80.4, 57.9, 65.4 ps in closure pass 2; 139.1, 100.0, 113.2 ps on `signoff-1` | as above |
+| Hold buffers after the tree | as few as the skew needs | 1,640 (run `cts-4`, SLVT tree), against 3,680 (`cts-3`), 10,881 (`cts-2`) and 14,454 (`cts-1`) | runs `cts-4`, `cts-3`, `cts-2`, `cts-1` |
+| Global routing overflow | 0 | 0 after the extra iterations, with 50% of M2 and 35% of M3 kept free; setup -24.8 ps after slew and setup repair at global routing | run `grt-6` |
+| SLVT share | 35% | 16.86% of logic cells (the clock cells are SLVT now) | `make check-slvt-share` on the final database of run `eco-7` |
+| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist of run `eco-7` |
+| Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 19 min of routing (run `route-7`) and after the ECO (run `eco-7`); DRC passes on the 141 windows drawn (54,108 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-7`, `eco-7`; `signoff run --only drc,lvs,routing` on the final database (run `closure3-checks`, excerpt `runs/closure3_signoff.txt`) |
 | Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass | run `signoff-1` |
-| Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch; 3.39% and 3.11% on `signoff-1` | `signoff run --only ir` on the final database of run `eco-6` (run `closure2-checks`) |
-| Slew | 320 ps data, 60 ps clock | data: 568.9 ps, 1,723 pins over at SS (missed; the scan enable pins are no longer the worst); clock: 64.0 ps on 64 clock pins at TT, SS and FF pass (missed; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-6` (run `closure2-checks`); run `signoff-1` |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 126, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (123 segments, 204 um on 80 nets on the routed database; 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-6` |
-| CI | passes with an empty HOME, aim 20 min | pass in 21 min 36 s on five cores with the RTL checks beside the flow through global placement (20 min 6 s at `de25bae` and 19 min 10 s at `19cb638`, each beside a sign-off run; 24 min 45 s one after the other at `2a76399`; 40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `fa0e195`, HOME empty |
+| Power at TT | (estimate for the SoC) | 74.6 mW, 60.7 mW of it in the macros (estimate) | `signoff run --only power` on the final database of run `eco-7` (run `closure3-checks`) |
+| Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch (estimate: the SRAM power rests on typical views); 3.39% and 3.11% on `signoff-1` | `signoff run --only ir` on the final database of run `eco-7` (run `closure3-checks`) |
+| Slew | 320 ps data, 60 ps clock | data: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree (missed; 1,723 pins and 568.9 ps in closure pass 2); clock: within 60 ps at SS, TT and FF, and every item of the clocks check passes, which failed only on its pending row, now removed (64.0 ps on 64 pins at TT in closure pass 2; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-7` (run `closure3-checks`); run `signoff-1` |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; 126 in closure pass 2, 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-7` |
+| CI | passes with an empty HOME, aim 20 min | pass in 19 min 29 s on five cores with an empty HOME, beside a sign-off run (21 min 36 s at `fa0e195`; 40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `ed37c28` |
 
 ## Layout of the repository
 
@@ -110,52 +109,49 @@ or more swap.
 
 ## What is open
 
-- No whole `make signoff` has run on closure pass 2. The sign-off command's checks that ran on
-  its final database are recorded in the run record "Closure pass 2"; the rest (logic checks,
-  crossings, scan, the record) still carry the figures of `signoff-1`.
-- Setup misses by 34.6 ps on 120 endpoints after the ECO (run `closure2-checks`, the same figure
-  as the ECO's own report), and shift hold by 66.3 ps on two paths from `core_rst_n` to the
-  core reset synchronizer. The ECO
-  sizes and swaps threshold flavours only, because rebuffering on incremental global routes
-  stopped the resizer in earlier runs (RSZ-0074); a second round or buffering is the next step.
-- The clock tree misses its insertion limit at SS and TT on the routed database (487.3 and
-  371.8 ps against 350 ps; FF 307.5 ps passes) and skew at SS by 0.4 ps (80.4 ps). The earliest
-  flop is at 406.9 ps at SS, so the tree is too deep as built: a trunk of four BUFx16f from the
-  southwest pin (about 133 ps), five BUFx12 levels (about 190 ps), a BUFx8 leaf buffer and the
-  leaf driver. A flatter tree of fewer, stronger levels has not been tried. The SRAM clock pins are
-  the latest sinks; driving their buffers one tree level higher brought them from 465-494 to
-  379-426 ps in a trial on the tree database (run `cts-try-a`), not yet in a full run. Clock
-  buffers and gates of the SLVT flavour took the flops' arrivals from 417.5-484.6 to 353.9-411.2
-  ps in another trial on that database (run `cts-try-b`, estimated wires), not yet committed.
-- The rules report counts 126 trunk segments below M6 beyond the 1 um pin-access box on the final
-  database (123 on the routed one, 353 in `route-5`). Since the global routing stage routes the
-  trunks again with M2 to M5 closed, the rest are the detailed router's via stacks from clock
-  buffer and gate pins up to M6, which jog on M3 to M5 just outside the box (the longest 7.8 um).
-  With the report failing on every routed database, its planted trunk fault has no passing
-  baseline and was not run.
-- Utilization at the floorplan is 52.3% against 52%. Keeping equal registers apart costs 21
-  flops, and ABC's mapping for a slightly different input gives about 1,300 to 1,900 more cells.
-  The count also holds 11,754 mapping buffers that placement removes first. ABC's own `unbuffer`
-  after its sizing gives 133,298 cells and 50.99% in a trial build, where the RTL comparison
-  passes; it is committed after this pass and has not been placed.
-- Data slew is over 320 ps on 1,723 pins at SS (worst 568.9 ps) on the final database. The worst
-  are the 70 loads of one placement buffer; slew is repaired only at placement and the tree
-  stage, on estimated wires, and neither global routing nor the ECO repairs it yet.
-- The `core_clk` pin centre lies between two M5 tracks (DRT-0422). The ECO now routes its net
-  anew; a pin on a track is the floorplan fix, not yet made.
-- The sustained rate is 62.5 walker-cycles per query against 48. The shared leaf scan (Shared
-  leaf scan proposal) reaches about 51.9 in a trial and adds 20,000 to 28,000 cells that do not
-  fit the frozen outline; its design review (Design review, Shared leaf scan review) found seven
-  faults, so it is not implemented. A walker change for the rest of the gap is still to be found.
+- No whole `make signoff` has run on closure pass 3. The sign-off command's checks that ran on
+  its final database are recorded in the run record "Closure pass 3"; the rest (logic checks,
+  crossings, scan, the record) still carry the figures of `signoff-1`. The hand-off views were
+  last built in closure pass 2 and are rebuilt by the next `make signoff`.
+- Setup misses by 30.0 ps on 123 endpoints after the ECO (run `closure3-checks`, the same
+  figure as the ECO's own report). The worst path crosses a chain of five placement buffers on a
+  walker state's decoded fanout. The ECO sizes and swaps threshold flavours only, because
+  rebuffering on incremental global routes stopped the resizer in earlier runs (RSZ-0074), and
+  its estimate of the nets it reroutes was 35 ps optimistic. Shift hold misses by 0.4 ps at FF on
+  one AHB register path.
+- Data slew is over 320 ps on 110 pins at SS, all of them test inputs of walker clock gate
+  copies on the `test_mode` tree. The global routing stage and the ECO now repair slew (1,723
+  pins in closure pass 2), but `test_mode` is a constant in the functional constraints, so they
+  do not look at its net. Freeing it during those repairs, as the tree stage does, is the next
+  step and reruns the flow from global routing.
+- The clock tree misses its insertion limit at SS only (378.5 ps against 350 ps; 304.3 ps at TT
+  and 267.8 ps at FF pass, and skew passes at every corner). Three attempts are recorded:
+  leaf-level clock gates, a buffered trunk from the pin with the chains reordered by leaf
+  driver, and SLVT clock cells with stronger tree buffers and 50 um leaf clusters after trials of
+  seven variants. The tree from the southwest pin is four trunk buffers, six tree buffers and a
+  leaf driver deep, and that depth is what remains.
+- The rules report counts 139 trunk segments below M6 beyond the 1 um pin-access box (126 in
+  closure pass 2, 353 in `route-5`). The global routing stage routes the trunks again with M2 to
+  M5 closed, and the rest are the detailed router's via stacks from clock buffer and gate pins up
+  to M6, which jog on M3 to M5 just outside the box (the longest listed 5.9 um). With the report
+  failing on every routed database, its planted trunk fault has no passing baseline and was not
+  run.
+- The sustained rate is 62.5 walker-cycles per query against 48. Three attempts were tried in
+  trial builds (run record "Sustained query rate: three attempts"): the shared leaf scan reaches
+  about 51.9 but adds 20,000 to 28,000 cells that do not fit the frozen outline, a context that
+  leaves its scan at the grant reaches about 56, and deferring a refused leaf gains nothing. The
+  RTL stays as frozen. Each bank's distance unit serves one context at a time, and the queries of
+  a sweep ask for the same leaves.
+- The bench runs only the frozen top with four walkers. In a six-walker trial the latency run
+  failed its bound for two queries in one walker (46 cycles against 33 alone), so the other
+  values of `WALKERS` are untested (Verification plan, What the bench leaves out).
+- The resets run's check that a result ends during a slave reset now holds one result across
+  the reset, so it shows the result stream moving but not the walkers working (Verification
+  plan, Runs).
 - The block is about three times the first estimate of its size. The locked planned size is now
   the first synthesis at four walkers (142,000 cells), and the outline is frozen at 67,213 um2.
-- Five mutants survive (run `mutants-tb2`), each argued in the verification plan (Surviving
-  mutants); none of the arguments is proved by a tool.
-- The hand-off views (`make views`) were built from the final database of closure pass 2, whose
-  timing still misses: the abstract's reserved-track check passes (and its self-test fails every
-  planted fault), and the Liberty models differ from the block at the ports by at most 40.4,
-  28.5 and 22.2 ps at SS, TT and FF (`runs/closure2_views.txt`). They are not a release.
+- Five mutants survive (CI rehearsal of `ed37c28`, the same five as run `mutants-tb2`), each
+  argued in the verification plan (Surviving mutants); none of the arguments is proved by a
+  tool.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
-  the floorplan, not slack. CI took 21 min 36 s on five cores with an empty HOME at commit
-  `fa0e195`, where the RTL checks run beside the flow through global placement (24 min 45 s one
-  after the other), still above the aim of 20 minutes.
+  the floorplan, not slack.
