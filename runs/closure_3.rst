@@ -248,6 +248,13 @@ removed. The latest clock sinks at SS are a walker's stack minimum flops at 378.
 earliest an SRAM clock pin at 313.4 ps, so the SRAM buffers one level up now sit with the early
 flops rather than behind them.
 
+A trial on the final database freed ``test_mode`` and ran slew repair on the extracted wires
+(``repair_design`` with no margin, outside the flow, not routed). It found 5 nets over, all in
+the ``test_mode`` tree, inserted 3 buffers, and left 80 of 142 violating pins in the timer's
+report, with the changed nets estimated from the placement. Repair at the ECO alone therefore
+does not clear them, and the tree stage's buffering of ``test_mode`` needs the routed loads of
+the clock gate copies, which it does not see.
+
 The shift hold miss runs from an AHB write data register to an origin register in the core
 domain, a crossing that both trees clock from one source in shift. The reset paths of closure
 pass 2 pass, since the tree stage and the ECO repair hold on them.

@@ -57,3 +57,4 @@ grt-6,global route with slew repair and setup repair on the global routes and th
 route-7,detailed route from grt-6 at eight threads (5 passes in 1 h 19 min; first pass 23 min and 40823 violations; 47.8 GB peak),-68.7,-3649,-7.0,,0,
 eco-7,ECO on route-7 with slew repair on the extracted wires (8 slew buffers; 288 hold buffers; 52 resized; 762 nets rerouted in 45 min; 0 violations),-30.0,-936,-0.4,,0,
 closure3-checks,signoff run --only rtl parasitics slack clocks electrical power ir drc lvs routing on the final database of eco-7 (rtl drc lvs parasitics power pass; slew on 110 clock gate test inputs; shift hold -0.4 ps at FF on 1 endpoint),-30.0,-936,-0.4,,,
+eco-try-a,slew repair with test_mode freed on the final database of eco-7 (trial outside the flow; 5 nets; 3 buffers; 142 to 80 violating pins with changed nets estimated),,,,,,

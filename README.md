@@ -122,8 +122,10 @@ or more swap.
 - Data slew is over 320 ps on 110 pins at SS, all of them test inputs of walker clock gate
   copies on the `test_mode` tree. The global routing stage and the ECO now repair slew (1,723
   pins in closure pass 2), but `test_mode` is a constant in the functional constraints, so they
-  do not look at its net. Freeing it during those repairs, as the tree stage does, is the next
-  step and reruns the flow from global routing.
+  do not look at its net. Freed in a trial of slew repair on the final database, the repair
+  found 5 nets, inserted 3 buffers and left 80 of 142 violating pins, so the tree of `test_mode`
+  must be built against the routed loads of the clock gate copies, at global routing or earlier,
+  which reruns the flow from there.
 - The clock tree misses its insertion limit at SS only (378.5 ps against 350 ps; 304.3 ps at TT
   and 267.8 ps at FF pass, and skew passes at every corner). Three attempts are recorded:
   leaf-level clock gates, a buffered trunk from the pin with the chains reordered by leaf
