@@ -56,7 +56,7 @@ signoff` has run on this pass. Each miss is listed with its figure, cause and at
 | Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch (estimate: the SRAM power rests on typical views); 3.39% and 3.11% on `signoff-1` | `signoff run --only ir` on the final database of run `eco-7` (run `closure3-checks`) |
 | Slew | 320 ps data, 60 ps clock | data: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree (missed; 1,723 pins and 568.9 ps in closure pass 2); clock: within 60 ps at SS, TT and FF, and every item of the clocks check passes, which failed only on its pending row, now removed (64.0 ps on 64 pins at TT in closure pass 2; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-7` (run `closure3-checks`); run `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; 126 in closure pass 2, 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-7` |
-| CI | passes with an empty HOME, aim 20 min | pass in 19 min 29 s on five cores with an empty HOME, beside a sign-off run (21 min 36 s at `fa0e195`; 40 min at `2d5f340`) | `.ci/run` on a fresh clone of commit `ed37c28` |
+| CI | passes with an empty HOME, aim 20 min | pass in 20 min 15 s on five cores with an empty HOME at commit `c6a7554`, and 19 min 29 s at `ed37c28` beside a sign-off run (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met once and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
 
 ## Layout of the repository
 
