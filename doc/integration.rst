@@ -10,8 +10,8 @@ to place, connect, time and test the block. The behaviour at the ports and regis
 Argentino-OCE interface document, and the sizes and margins behind the figures here are derived
 in the Physical plan.
 
-Measured figures come from the final database of closure pass 3 (runs ``eco-7`` and
-``closure3-checks``), which is not signed off. Every timing figure at the slow and fast corners
+Measured figures come from the final database of closure pass 3 (run ``eco-7``), judged by the
+whole sign-off of release 1.0 (run ``release-1``), which is not signed off. Every timing figure at the slow and fast corners
 that involves an SRAM macro is an estimate, because the kit has typical views only for the
 macros and every corner reads those.
 
@@ -195,10 +195,10 @@ of every strap are in the LEF abstract.
 
 The specification's static drop limit is 3% of the supply per rail, shared between the block
 and the SoC, since their drops add. The block's own static drop is 2.67% on VDD and 2.36% on VSS with ideal supplies at its M9
-pins (run ``closure3-checks``, an estimate, since the SRAMs' power comes from their typical views),
+pins (run ``release-1``, an estimate, since the SRAMs' power comes from their typical views),
 which leaves 0.33% and 0.64% of the 3% to the SoC's grid. The specification takes 6 mW for each of the four leaf banks, 3 mW for each of the four
 node banks and 2 mW for the queue macro, 38 mW in all (estimate). The power of the whole block at
-800 MHz is 74.6 mW at the typical corner with the activity of the sign-off command's own simulation (run ``closure3-checks``),
+800 MHz is 74.6 mW at the typical corner with the activity of the sign-off command's own simulation (run ``release-1``),
 60.7 mW of it in the macros, taken from the specification's figures above and the macros'
 Liberty, so the total is an estimate.
 
@@ -309,7 +309,8 @@ corner loaded, from the routed database with the parasitics of that session's ex
 a session uses the functional SDC without its ``set_driving_cell`` and ``set_load`` commands,
 because the model writer would otherwise count the clock pin's driver into every arc and the
 output loads twice. Each model is then read back by OpenSTA and timed at a few ports under the
-same constraints, and the comparison report gives the model's figure beside the block's. Note
+same constraints, and the comparison report gives the model's figure beside the block's. In run
+``release-1`` the models came within 38.1, 28.0 and 22.3 ps of the block at SS, TT and FF. Note
 these limits of the models:
 
 - They hold no on-chip variation. The SoC applies its own derates, and the block's setup and

@@ -2,7 +2,7 @@ Insert protocol model checking
 ==============================
 
 The insert unit is the only writer of the map, and walkers read the map while it writes.
-We checked its lock protocol with two Murphi models before writing ``oce_insert``, at the
+Its lock protocol was checked with two Murphi models before ``oce_insert`` was written, at the
 smallest size at which requests collide: two walkers, two banks, two octants per node and
 leaves of two or three slots. The models are in ``model/murphi`` and ``make model`` builds
 and runs them with Rumur. It is not part of CI.

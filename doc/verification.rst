@@ -214,8 +214,8 @@ context 1 took 53 cycles against 33 alone. No interface bound covered this befor
 bound of two queries in one walker was added to the interface document, and the RTL meets it
 at 9 cycles against 12.
 
-The other five cannot show at the ports, for the reasons below. We checked each by reading
-the RTL against the interface document and the specification. None of these arguments is
+The other five cannot show at the ports, for the reasons below. Each argument rests on the RTL
+read against the interface document and the specification. None of these arguments is
 proved by a tool, and the sign-off command's own equivalence proof did not decide any of them
 in its time.
 

@@ -2,8 +2,8 @@ M7 straps between reserved tracks
 =================================
 
 The grid needs M7 straps between the M6 straps and the M8 supply pins, while every fourth M7
-track carries a routing obstruction for the SoC. We built the floorplan and grid
-(``flow/floorplan.tcl``, ``flow/pdn.tcl``) and checked them with ``check_power_grid`` and the
+track carries a routing obstruction for the SoC. The floorplan and grid
+(``flow/floorplan.tcl``, ``flow/pdn.tcl``) were built and checked with ``check_power_grid`` and the
 report of ``flow/rules.tcl``.
 
 First try
@@ -29,8 +29,8 @@ Minimum-width straps (0.032 um) on the first and third track after a reserved on
 
 Shifting the offset showed the cause. pdngen drops a strap that comes closer than the wide-wire
 spacing to an obstruction, so a strap one track from a reserved track (0.032 um apart) is
-removed, and without M7 the M6 straps reach nothing above them. We also found that the stripe
-offset is measured to the first strap's centre from the core's west edge, and that the first
+removed, and without M7 the M6 straps reach nothing above them. The same runs showed that the
+stripe offset is measured to the first strap's centre from the core's west edge, and that the first
 strap is VSS.
 
 Fix

@@ -58,3 +58,7 @@ route-7,detailed route from grt-6 at eight threads (5 passes in 1 h 19 min; firs
 eco-7,ECO on route-7 with slew repair on the extracted wires (8 slew buffers; 288 hold buffers; 52 resized; 762 nets rerouted in 45 min; 0 violations),-30.0,-936,-0.4,,0,
 closure3-checks,signoff run --only rtl parasitics slack clocks electrical power ir drc lvs routing on the final database of eco-7 (rtl drc lvs parasitics power pass; slew on 110 clock gate test inputs; shift hold -0.4 ps at FF on 1 endpoint),-30.0,-936,-0.4,,,
 eco-try-a,slew repair with test_mode freed on the final database of eco-7 (trial outside the flow; 5 nets; 3 buffers; 142 to 80 violating pins with changed nets estimated),,,,,,
+release-1,make signoff SIGNOFF_ARGS=--record in a fresh clone of c2994db on the final database of eco-7 (SIGNOFF OPEN: 25 pass; slack electrical and the rate goal open; own checks: rules report 139 and insertion 378.5 ps at SS fail; views built),-30.0,-936,-0.4,,,
+release-1-bars,signoff run --release beside release-1 at c2994db (SIGNOFF FAIL: slack electrical goals and record; record compared with the figures of signoff-1),-30.0,-936,-0.4,,,
+eco-try-b,test_mode tree split on the ECO database of eco-7 (trial outside the flow; not routed; 119 buffers for groups of at most 16 loads in 20 um; worst test input 384.5 to 235.2 ps with new nets estimated; two hold buffers took shift hold from -0.4 to +0.7 ps),,,0.7,,,
+eco-try-c,setup repair by sizing on the ECO database of eco-7 with every net extracted (trial outside the flow; not routed; 70 resized and 6 pin swaps; setup -30.0 to +5.4 ps),5.4,0,,,,

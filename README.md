@@ -12,50 +12,56 @@ The picture is the final database of closure pass 3 (run `eco-7` with fill, run 
 pass 3"): the macro row along the north edge, the logic band below it, the insert queue macro at
 the west end.
 
-**Status: not signed off.** The last whole sign-off is run `signoff-1` (SIGNOFF FAIL, commit
-`2d5f340`, run record "Detailed routing and the first whole sign-off"). Closure pass 3 (run record
-"Closure pass 3") rebuilt every stage from synthesis to the final database with an empty build
-folder at commit `11857c4`; no flow input has changed since. It routed to zero violations, and on
-its final database the sign-off command's rtl, routing, DRC, LVS, parasitics, IR and power checks pass, every item of the clocks check passes (the check failed only on
-its pending row, now removed), and slack (setup -30.0 ps on 123 endpoints, shift hold -0.4 ps on one) and electrical (slew on 110
-clock gate test inputs) stay open (run `closure3-checks`, `--only`, so no sign-off; excerpt in
-`runs/closure3_signoff.txt`). Of the project's own checks, utilization, SLVT share, reset X,
-scan shift and the clock skew pass, and the insertion delay at SS (378.5 ps) and the rules
-report's trunk count (139) miss. The sustained rate misses after three attempts. No whole `make
-signoff` has run on this pass. Each miss is listed with its figure, cause and attempts in
-`signoff/pending`, whose rows follow run `closure3-checks` for every check it ran.
+**Status: not signed off.** Release 1.0 (tag `v1.0`) is the final database of closure pass 3
+(run record "Closure pass 3"). That pass rebuilt every stage from synthesis with an empty build
+folder at commit `11857c4`, and no flow input has changed since. The last whole sign-off is run
+`release-1`: `make signoff` in a fresh clone of commit `c2994db`, which kept every stage by its
+input stamps (run record "Release 1.0: the whole sign-off and the release run").
+
+- The sign-off command's verdict is **SIGNOFF OPEN**. 25 checks pass, and slack, electrical and
+  the sustained rate goal stay open under their rows in `signoff/pending`.
+- The release run at the same commit (`signoff run --release`, run `release-1-bars`) is
+  **SIGNOFF FAIL**. The same three fail, since the release bars allow nothing open. `record` also
+  fails, because that commit's `runs/signoff.csv` still held the figures of `signoff-1`; it is
+  renewed now.
+- Of the project's own checks, utilization, SLVT share, reset X and scan shift pass. The clock
+  tree insertion at SS (378.5 ps) and the rules report's trunk count (139) miss, so `make
+  signoff` exits 1.
+
+Each miss is listed below with its figure, cause and attempts, and in `signoff/pending`.
 
 ## Targets and results
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 15 of 15 items pass (the resets run now holds a result across the slave reset, so it no longer passes or fails by seed) | `signoff run --only lock,design,bench,coverage,mutants` in the CI rehearsal of commit `ed37c28` |
+| Bench runs (RTL) | all pass | 15 of 15 items pass (the resets run now holds a result across the slave reset, so it no longer passes or fails by seed) | run `release-1`; the CI rehearsal of commit `ed37c28` |
 | Query latency, uncontended | 44 cycles | 44 | bench `test=latency`, commit `61d69b0` |
 | Query latency beside a second query in its walker | 12 cycles over alone | 9 cycles over alone | bench `test=latency`, commit `61d69b0` |
-| Walker-cycles per query, sustained | 48 | 62.48 (missed); trials of three attempts: shared leaf scan about 51.9, a context that leaves its scan at the grant 55.8 to 56.3, a deferred refused leaf 62.3 to 62.9 | bench `test=workload` in the CI rehearsal of `ed37c28`; run record "Sustained query rate: three attempts" |
+| Walker-cycles per query, sustained | 48 | 62.48 (missed); trials of three attempts: shared leaf scan about 51.9, a context that leaves its scan at the grant 55.8 to 56.3, a deferred refused leaf 62.3 to 62.9 | run `release-1`; run record "Sustained query rate: three attempts" |
 | Insert interval, sustained | 32 cycles | 32 | bench `test=workload`, commit `6592c92` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors are argued in the verification plan | `signoff run --only mutants` in the CI rehearsal of `ed37c28` (as run `mutants-tb2`) |
-| Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | `signoff run --only coverage`, RTL of commit `6592c92` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors are argued in the verification plan | run `release-1` (as the CI rehearsal of `ed37c28` and run `mutants-tb2`) |
+| Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | run `release-1` |
 | Synthesized cells | 1.5 times the planned 142,000 (213,000) | 133,298 with 142 mapping buffers (ABC `unbuffer` after sizing; 145,030 with 11,754 buffers in run `synth-3`) | `synth_stat.txt` of run `synth-4` |
 | Die area | 67,213 um2 | 67,212.6 um2 (317.52 x 211.68 um, typed into the floorplan) | run `synth-4`'s floorplan |
-| Utilization at floorplan | 52% | 51.0% (50.99% by the own check; 52.3% in run `synth-3`) | `make check-utilization`, run `synth-4`'s floorplan |
-| RTL comparison | pass | pass on the final netlist (registers and outputs proved, 423 of 57,085 compare points rest on 20,000 random cycles); 12,162 of 16,101 registers differed on `signoff-1` | `signoff run --only rtl` on the final database of run `eco-7` (run `closure3-checks`) |
-| Scan chains | eight, lengths within one flop | 2,304 or 2,303 flops, reordered by leaf driver at the tree stage; all eight shift correctly on the final netlist (0 of 8 fail, 4,865 cycles) | `make scan-shift` on the final netlist of run `eco-7` |
-| Setup WNS at SS (func) | 0 | -30.0 ps on 123 of 40,667 endpoints on the final database (-68.7 ps and 355 endpoints on the routed database of `route-7`; -24.8 ps at global routing, run `grt-6`; -34.6 ps in closure pass 2); -233.5 ps on `signoff-1` (missed) | `signoff run --only slack` on the final database of run `eco-7` (run `closure3-checks`); runs `grt-6`, `signoff-1` |
-| Hold WNS (func and shift, SS, TT, FF) | 0 | functional: pass at SS, TT and FF; shift: pass at SS and TT, -0.4 ps at FF on 1 endpoint (`register_write_data[2]` to an origin register) (missed); the reset synchronizer paths that missed by 66.3 ps in closure pass 2 pass; on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | `signoff run --only slack` on the final database of run `eco-7` (run `closure3-checks`); run `signoff-1` |
+| Utilization at floorplan | 52% | 51.0% (50.99% by the own check; 52.3% in run `synth-3`) | `make check-utilization` on run `synth-4`'s floorplan, in run `release-1` |
+| RTL comparison | pass | pass on the final netlist (registers and outputs proved, 423 of 57,085 compare points rest on 20,000 random cycles); 12,162 of 16,101 registers differed on `signoff-1` | run `release-1` on the final database of run `eco-7` |
+| Scan chains | eight, lengths within one flop | 2,304 or 2,303 flops, reordered by leaf driver at the tree stage; all eight shift correctly on the final netlist (0 of 8 fail, 4,865 cycles) | `make scan-shift` on the final netlist of run `eco-7`, in run `release-1` |
+| Setup WNS at SS (func) | 0 | -30.0 ps on 123 of 40,667 endpoints on the final database (-68.7 ps and 355 endpoints on the routed database of `route-7`; -24.8 ps at global routing, run `grt-6`; -34.6 ps in closure pass 2); -233.5 ps on `signoff-1` (missed) | run `release-1` on the final database of run `eco-7` (the same in `closure3-checks`); runs `grt-6`, `signoff-1` |
+| Hold WNS (func and shift, SS, TT, FF) | 0 | functional: pass at SS, TT and FF; shift: pass at SS and TT, -0.4 ps at FF on 1 endpoint (`register_write_data[2]` to an origin register) (missed); the reset synchronizer paths that missed by 66.3 ps in closure pass 2 pass; on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | run `release-1` on the final database of run `eco-7`; run `signoff-1` |
 | Mean clock arrival, core and fabric, at SS | balanced for shift | 323.2 and 316.9 ps, estimated wires, 11 chain buffers (run `cts-4`); about 505 and 72 ps on `signoff-1` | runs `cts-4`, `signoff-1` |
-| Insertion delay at SS, FF, TT | 350 ps | 378.5, 267.8, 304.3 ps on the final database, extracted wires (SS missed; FF and TT pass); 486.7, 307.0, 371.3 ps in closure pass 2; 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree` on the final database of run `eco-7`; run `signoff-1` |
+| Insertion delay at SS, FF, TT | 350 ps | 378.5, 267.8, 304.3 ps on the final database, extracted wires (SS missed; FF and TT pass); 486.7, 307.0, 371.3 ps in closure pass 2; 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree` on the final database of run `eco-7`, in run `release-1`; run `signoff-1` |
 | Skew at SS, FF, TT | 80 ps | 65.1, 52.3, 54.7 ps on the final database, extracted wires (pass); 80.4, 57.9, 65.4 ps in closure pass 2; 139.1, 100.0, 113.2 ps on `signoff-1` | as above |
 | Hold buffers after the tree | as few as the skew needs | 1,640 (run `cts-4`, SLVT tree), against 3,680 (`cts-3`), 10,881 (`cts-2`) and 14,454 (`cts-1`) | runs `cts-4`, `cts-3`, `cts-2`, `cts-1` |
 | Global routing overflow | 0 | 0 after the extra iterations, with 50% of M2 and 35% of M3 kept free; setup -24.8 ps after slew and setup repair at global routing | run `grt-6` |
-| SLVT share | 35% | 16.86% of logic cells (the clock cells are SLVT now) | `make check-slvt-share` on the final database of run `eco-7` |
-| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist of run `eco-7` |
-| Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 19 min of routing (run `route-7`) and after the ECO (run `eco-7`); DRC passes on the 141 windows drawn (54,108 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-7`, `eco-7`; `signoff run --only drc,lvs,routing` on the final database (run `closure3-checks`, excerpt `runs/closure3_signoff.txt`) |
-| Logic checks on the final netlist | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid pass | run `signoff-1` |
-| Power at TT | (estimate for the SoC) | 74.6 mW, 60.7 mW of it in the macros (estimate) | `signoff run --only power` on the final database of run `eco-7` (run `closure3-checks`) |
-| Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch (estimate: the SRAM power rests on typical views); 3.39% and 3.11% on `signoff-1` | `signoff run --only ir` on the final database of run `eco-7` (run `closure3-checks`) |
-| Slew | 320 ps data, 60 ps clock | data: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree (missed; 1,723 pins and 568.9 ps in closure pass 2); clock: within 60 ps at SS, TT and FF, and every item of the clocks check passes, which failed only on its pending row, now removed (64.0 ps on 64 pins at TT in closure pass 2; 106.4 ps on 41 pins on `signoff-1`) | `signoff run --only electrical,clocks` on the final database of run `eco-7` (run `closure3-checks`); run `signoff-1` |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; 126 in closure pass 2, 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-7` |
+| SLVT share | 35% | 16.86% of logic cells (the clock cells are SLVT now) | `make check-slvt-share` on the final database of run `eco-7`, in run `release-1` |
+| Reset X simulation | no unknown control output | pass | `make check-reset-x` on the final netlist of run `eco-7`, in run `release-1` |
+| Detailed routing, DRC, LVS, antennas | clean | 0 router violations after five passes in 1 h 19 min of routing (run `route-7`) and after the ECO (run `eco-7`); DRC passes on the 141 windows drawn (54,108 markers in 16 rules that stock blocks break too are not judged), LVS passes (metal and vias traced to the cells' pins; the kit has no device deck); on `signoff-1`: 62,667 router violations after one pass, DRC 1,314 judged markers, LVS 3,495 shorts | runs `route-7`, `eco-7`; run `release-1` on the final database (excerpt `runs/release1_signoff.txt`) |
+| Logic and constraint checks on the final database | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid, corners, sdc, constrained and exceptions pass | run `release-1` |
+| Power at TT | (estimate for the SoC) | 74.6 mW, 60.7 mW of it in the macros (estimate) | run `release-1` on the final database of run `eco-7` |
+| Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch (estimate: the SRAM power rests on typical views); 3.39% and 3.11% on `signoff-1` | run `release-1` on the final database of run `eco-7` |
+| Slew | 320 ps data, 60 ps clock | data: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree (missed; 1,723 pins and 568.9 ps in closure pass 2); clock: within 60 ps at SS, TT and FF, and every item of the clocks check passes (64.0 ps on 64 pins at TT in closure pass 2; 106.4 ps on 41 pins on `signoff-1`) | run `release-1` on the final database of run `eco-7`; run `signoff-1` |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; 126 in closure pass 2, 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-7`, in run `release-1` |
+| Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 38.1, 28.0 and 22.3 ps of the block at SS, TT and FF at the compared ports (40.4, 28.5, 22.2 ps in closure pass 2) | `make views` in run `release-1` (`runs/release1_views.txt`) |
 | CI | passes with an empty HOME, aim 20 min | pass in 20 min 15 s on five cores with an empty HOME at commit `c6a7554`, and 19 min 29 s at `ed37c28` beside a sign-off run (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met once and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
 
 ## Layout of the repository
@@ -107,25 +113,52 @@ The detailed routing stage peaks at 47.8 GB in its first pass at eight threads (
 into a 24 GB swap file added by hand in its later passes. A smaller machine needs fewer threads
 or more swap.
 
+## Release 1.0
+
+Tag `v1.0` holds the RTL frozen at four walkers, the bench, the model, the flow from synthesis
+to the GDS, and the project's own checks. It also holds the sign-off configuration, the
+integration notes and the records of every run that decided something.
+
+- **Figures.** The figures of this README and of the integration notes come from run
+  `release-1`: `make signoff SIGNOFF_ARGS=--record` at commit `c2994db`, on the databases that
+  closure pass 3 built from an empty build folder at `11857c4` with the same flow inputs. The
+  release run `release-1-bars` ran at the same commit. Both verdicts, their excerpts, the own
+  checks' lines and the views' comparison are in the run record "Release 1.0: the whole
+  sign-off and the release run".
+- **Tag.** The tagged commit adds only that record, the renewed `runs/signoff.csv`, the
+  documents and `signoff/pending` to `c2994db`. No flow input differs.
+- **Sign-off.** The block is not signed off. The sign-off command gives SIGNOFF OPEN and the
+  release bars SIGNOFF FAIL.
+- **Open.** Setup (-30.0 ps), shift hold (-0.4 ps), slew on the `test_mode` tree (110 pins), the
+  sustained rate (62.5 against 48), insertion at SS (378.5 ps) and the rules report's trunk count
+  (139) stay open. Each is listed below with its cause and attempts.
+- **Views.** `make views` builds the hand-off views into `build/views/`. None is committed.
+
 ## What is open
 
-- No whole `make signoff` has run on closure pass 3. The sign-off command's checks that ran on
-  its final database are recorded in the run record "Closure pass 3"; the rest (logic checks,
-  crossings, scan, the record) still carry the figures of `signoff-1`. The hand-off views were
-  last built in closure pass 2 and are rebuilt by the next `make signoff`.
-- Setup misses by 30.0 ps on 123 endpoints after the ECO (run `closure3-checks`, the same
-  figure as the ECO's own report). The worst path crosses a chain of five placement buffers on a
-  walker state's decoded fanout. The ECO sizes and swaps threshold flavours only, because
-  rebuffering on incremental global routes stopped the resizer in earlier runs (RSZ-0074), and
-  its estimate of the nets it reroutes was 35 ps optimistic. Shift hold misses by 0.4 ps at FF on
-  one AHB register path.
+- The release run (`release-1-bars`) fails on slack, electrical and the rate goal, which the
+  release bars do not allow open, and on `record`, which read the record of `signoff-1`. No
+  `make signoff` has run with `build/` empty at the released commit: the flow takes about 3.6
+  hours and the sign-off about 2, more than one working session beside the release run. The
+  databases are those that closure pass 3 built from an empty folder with the same inputs.
+- Setup misses by 30.0 ps on 123 endpoints after the ECO (run `release-1`, the same figure as the
+  ECO's own report). The worst path crosses a chain of five placement buffers on a walker
+  state's decoded fanout, one BUFx3 of them taking 171.1 ps. The ECO sizes and swaps threshold
+  flavours only, because rebuffering on incremental global routes stopped the resizer in earlier
+  runs (RSZ-0074). It times the nets that it changes on placement estimates, and that estimate
+  was 35 ps optimistic. Sizing repair on the ECO's own database, with every net extracted,
+  reached +5.4 ps with 70 cells resized in a trial that was not routed (run `eco-try-c`, run
+  record "Release 1.0: the whole sign-off and the release run"). Shift hold misses by 0.4 ps at
+  FF on one AHB register path, which repair leaves; a buffer in front of that register's data
+  pin took it to +0.7 ps in the same trial.
 - Data slew is over 320 ps on 110 pins at SS, all of them test inputs of walker clock gate
-  copies on the `test_mode` tree. The global routing stage and the ECO now repair slew (1,723
-  pins in closure pass 2), but `test_mode` is a constant in the functional constraints, so they
-  do not look at its net. Freed in a trial of slew repair on the final database, the repair
-  found 5 nets, inserted 3 buffers and left 80 of 142 violating pins, so the tree of `test_mode`
-  must be built against the routed loads of the clock gate copies, at global routing or earlier,
-  which reruns the flow from there.
+  copies on the `test_mode` tree. `test_mode` is a constant in both modes' constraints, so no
+  repair looks at its net. The tree stage buffered it on placement estimates, and its nets of 40
+  to 100 loads read up to 2.5 times that estimate once routed (136 ps estimated and 347 ps
+  extracted on an 85-load net). Splitting each such net into groups of at most 16 loads within
+  20 um took 119 buffers and brought the worst load to 235.2 ps in a trial on the ECO database,
+  with the new nets estimated (run `eco-try-b`). Freeing `test_mode` for `repair_design` on the
+  final database had left 80 of 142 pins (run `eco-try-a`).
 - The clock tree misses its insertion limit at SS only (378.5 ps against 350 ps; 304.3 ps at TT
   and 267.8 ps at FF pass, and skew passes at every corner). Three attempts are recorded:
   leaf-level clock gates, a buffered trunk from the pin with the chains reordered by leaf
@@ -152,7 +185,7 @@ or more swap.
   plan, Runs).
 - The block is about three times the first estimate of its size. The locked planned size is now
   the first synthesis at four walkers (142,000 cells), and the outline is frozen at 67,213 um2.
-- Five mutants survive (CI rehearsal of `ed37c28`, the same five as run `mutants-tb2`), each
+- Five mutants survive (run `release-1`, the same five as the CI rehearsal of `ed37c28`), each
   argued in the verification plan (Surviving mutants); none of the arguments is proved by a
   tool.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
