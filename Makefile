@@ -16,7 +16,7 @@ SCAN_INPUTS := $(BUILD)/place.sha256 flow/scan.tcl flow/oce_func.sdc $(PLATFORM)
 CTS_INPUTS := $(BUILD)/scan.sha256 flow/cts.tcl flow/oce_func.sdc $(PLATFORM)
 GRT_INPUTS := $(BUILD)/cts.sha256 flow/grt.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 ROUTE_INPUTS := $(BUILD)/grt.sha256 flow/route.tcl $(PLATFORM)
-ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
+ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 FINAL_INPUTS := $(BUILD)/eco.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
 

@@ -176,6 +176,11 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 read_extracted $out_dir/5_route.spef
 global_route -start_incremental
+source flow/eco_mend.tcl
+# The test_mode tree is split where its extracted slew nears the limit (eco_mend.tcl), before the
+# repairs, so that they time the new buffers.
+set split [split_test_tree test_mode BUFx4f_ASAP7_75t_$primary_vt 16 20 240]
+step "test_mode tree: $split buffers for groups of its slowest nets' loads"
 # Slew and load on the extracted wires come first, so that hold and setup repair time the new
 # buffers. A stop here keeps the netlist as far as it got, as for the repairs below.
 if {[catch {repair_design -slew_margin 0 -cap_margin 0} message]} {
@@ -193,6 +198,8 @@ step "hold repair done"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering \
   -skip_gate_cloning
 step "setup repair done"
+set mended [mend_hold BUFx2_ASAP7_75t_$primary_vt 20 30]
+step "hold endpoints left by repair and mended by a buffer: [llength $mended]"
 
 # Legalization of new and resized cells
 # Every other cell is locked for the placer and gets its own status back afterwards, so only the
