@@ -17,7 +17,8 @@ CTS_INPUTS := $(BUILD)/scan.sha256 flow/cts.tcl flow/oce_func.sdc $(PLATFORM)
 GRT_INPUTS := $(BUILD)/cts.sha256 flow/grt.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 ROUTE_INPUTS := $(BUILD)/grt.sha256 flow/route.tcl $(PLATFORM)
 ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
-FINAL_INPUTS := $(BUILD)/eco.sha256 flow/final.tcl $(PLATFORM)
+ECO2_INPUTS := $(BUILD)/eco.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
+FINAL_INPUTS := $(BUILD)/eco2.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
 
 # run_stage NAME, INPUTS, OUTPUT, COMMAND
@@ -37,7 +38,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place scan cts grt route eco final gds picture signoff ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt route eco eco2 final gds picture signoff ci-flow check-floorplan
 
 all: place
 
@@ -66,7 +67,12 @@ route: grt
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(BUILD)/5_eco.odb,OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
 
-final: eco
+# A second round on the ECO's own database: the first round's repair times the nets that it
+# changes on placement estimates, and the second sees them extracted
+eco2: eco
+	$(call run_stage,eco2,$(ECO2_INPUTS),$(BUILD)/5_eco2.odb,OCE_ECO_IN=$(BUILD)/5_eco.odb OCE_ECO_OUT=$(BUILD)/5_eco2.odb OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
+
+final: eco2
 	$(call run_stage,final,$(FINAL_INPUTS),$(BUILD)/6_final.odb,nice openroad -no_init -exit flow/final.tcl)
 
 gds: final

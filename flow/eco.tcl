@@ -19,7 +19,11 @@ if {[info exists ::env(OCE_ECO_THREADS)]} {
 }
 set_thread_count $threads
 
-set out_dir [file dirname $out_db]/eco
+# Reports are named after the databases, in a folder named after the output (eco for 5_eco.odb,
+# eco2 for 5_eco2.odb)
+set in_tag [file rootname [file tail $in_db]]
+set out_tag [file rootname [file tail $out_db]]
+set out_dir [file dirname $out_db]/[string map {5_ {}} $out_tag]
 file mkdir $out_dir
 set start [clock seconds]
 proc step {text} {
@@ -40,12 +44,12 @@ proc read_extracted {spef} {
   }
 }
 
-set extract_script $out_dir/5_route_extract.tcl
+set extract_script $out_dir/${in_tag}_extract.tcl
 set script [open $extract_script w]
 puts $script "read_db $in_db"
 puts $script "define_process_corner -ext_model_index 0 X"
 puts $script "extract_parasitics -ext_model_file $rc_rules"
-puts $script "write_spef $out_dir/5_route.spef"
+puts $script "write_spef $out_dir/${in_tag}.spef"
 close $script
 exec openroad -no_init -exit $extract_script >@ stdout 2>@ stderr
 
@@ -125,8 +129,8 @@ proc drc_markers {} {
   return [$category getMarkerCount]
 }
 
-read_extracted $out_dir/5_route.spef
-set before [report_timing 5_route]
+read_extracted $out_dir/${in_tag}.spef
+set before [report_timing $in_tag]
 set violations_before [drc_markers]
 step "routed database timed on extracted wires, $violations_before router violations recorded"
 
@@ -174,7 +178,7 @@ foreach inst [$block getInsts] {
 # design stopped with RSZ-0074 (a net whose incremental global route reached fewer pins than it
 # had) right after hold repair.
 estimate_parasitics -placement
-read_extracted $out_dir/5_route.spef
+read_extracted $out_dir/${in_tag}.spef
 global_route -start_incremental
 source flow/eco_mend.tcl
 # The test_mode tree is split where its extracted slew nears the limit (eco_mend.tcl), before the
@@ -269,7 +273,7 @@ foreach bterm [$block getBTerms] {
 # On the full design the incremental routes of the changed nets ended with congestion
 # (GRT-0116), which stopped the stage before the detailed router could take them, so some
 # congestion is allowed here and left to the detailed router and its violation count.
-global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/5_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/${out_tag}_congestion.rpt
 step "$rerouted nets to route again, global routes updated"
 
 # Detailed routing
@@ -283,10 +287,10 @@ if {[info exists ::env(OCE_ECO_ROUTE_END_ITER)]} {
 }
 # The router can stop on a pin without an access point (DRT-1231), also on nets that repair did
 # not touch. Those nets lose their wires too and the router runs again.
-set route_log $out_dir/5_eco_route.log
+set route_log $out_dir/${out_tag}_route.log
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    tee -file $route_log [list detailed_route -output_drc $out_dir/5_eco_drc.rpt -droute_end_iter $end_iter -verbose 1]
+    tee -file $route_log [list detailed_route -output_drc $out_dir/${out_tag}_drc.rpt -droute_end_iter $end_iter -verbose 1]
   } message]
   if {!$failed} break
   if {![regexp {DRT-1231|DRT-0206} $message] || $attempt == 3} {
@@ -335,7 +339,7 @@ for {set attempt 1} {1} {incr attempt} {
   }
   step "DRT-1231 or DRT-0206 on [llength $blocked] nets ([join [lmap net $blocked {$net getName}] {, }]), routing again"
 }
-check_antennas -report_file $out_dir/5_eco_antennas.txt
+check_antennas -report_file $out_dir/${out_tag}_antennas.txt
 set violations_after [drc_markers]
 step "detailed routing done, $violations_after router violations"
 
@@ -345,12 +349,12 @@ step "wrote $out_db"
 # Timing after
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rc_rules
-write_spef $out_dir/5_eco.spef
-read_extracted $out_dir/5_eco.spef
-set after [report_timing 5_eco]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_eco_electrical.txt
+write_spef $out_dir/${out_tag}.spef
+read_extracted $out_dir/${out_tag}.spef
+set after [report_timing $out_tag]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/${out_tag}_electrical.txt
 
-set summary [open $out_dir/5_eco_summary.txt w]
+set summary [open $out_dir/${out_tag}_summary.txt w]
 puts $summary [format "%-26s %12s %12s" "" "routed" "after ECO"]
 foreach {key label} {wns "setup WNS (ps)" tns "setup TNS (ps)" hold_wns "hold WNS (ps)" \
     hold_tns "hold TNS (ps)"} {
@@ -365,7 +369,7 @@ puts $summary [format "%-26s %12s %12d" "cells resized" "" $resized]
 puts $summary [format "%-26s %12s %12d" "cells removed" "" $removed]
 puts $summary [format "%-26s %12s %12d" "nets routed again" "" $rerouted]
 close $summary
-set summary [open $out_dir/5_eco_summary.txt]
+set summary [open $out_dir/${out_tag}_summary.txt]
 puts [read -nonewline $summary]
 close $summary
 step done
