@@ -62,3 +62,6 @@ release-1,make signoff SIGNOFF_ARGS=--record in a fresh clone of c2994db on the 
 release-1-bars,signoff run --release beside release-1 at c2994db (SIGNOFF FAIL: slack electrical goals and record; record compared with the figures of signoff-1),-30.0,-936,-0.4,,,
 eco-try-b,test_mode tree split on the ECO database of eco-7 (trial outside the flow; not routed; 119 buffers for groups of at most 16 loads in 20 um; worst test input 384.5 to 235.2 ps with new nets estimated; two hold buffers took shift hold from -0.4 to +0.7 ps),,,0.7,,,
 eco-try-c,setup repair by sizing on the ECO database of eco-7 with every net extracted (trial outside the flow; not routed; 70 resized and 6 pin swaps; setup -30.0 to +5.4 ps),5.4,0,,,,
+eco-8,ECO on route-7 with the test_mode tree split (119 buffers) and hold mend (415 cells added; 48 resized; 897 nets rerouted in 36 min 33 s; 0 violations; 47.7 GB peak),-25.1,-978,-0.5,,0,
+eco2-1,second ECO round on the database of eco-8 (21 cells added; 57 resized; 210 nets rerouted in 39 min 13 s; 0 violations; 47.8 GB peak),-10.6,-45,7.1,,0,
+eco2-checks,signoff run --only slack electrical clocks on the final database of eco2-1 (electrical and clocks pass; hold passes; setup -10.6 ps on 8 endpoints),-10.6,-45,7.1,,,

@@ -28,7 +28,15 @@ input stamps (run record "Release 1.0: the whole sign-off and the release run").
   tree insertion at SS (378.5 ps) and the rules report's trunk count (139) miss, so `make
   signoff` exits 1.
 
-Each miss is listed below with its figure, cause and attempts, and in `signoff/pending`.
+Since release 1.0, closure pass 4 (run record "Closure pass 4", flow inputs of commit
+`2c01889`) reran the ECO with the `test_mode` tree split by load groups and added a second ECO
+round. On its final database the sign-off command's electrical check passes, hold passes in both
+modes at every corner, the clocks check passes, and setup misses by 10.6 ps on 8 endpoints (run
+`eco2-checks`, `--only slack,electrical,clocks`, so no sign-off). No whole `make signoff` has run on it yet. The tag
+`v1.0` keeps the release's own record and pending rows.
+
+Each miss is listed below with its figure, cause and attempts, and in `signoff/pending`, whose
+rows now follow the newest database for the checks that judged it.
 
 ## Targets and results
 
@@ -46,8 +54,8 @@ Each miss is listed below with its figure, cause and attempts, and in `signoff/p
 | Utilization at floorplan | 52% | 51.0% (50.99% by the own check; 52.3% in run `synth-3`) | `make check-utilization` on run `synth-4`'s floorplan, in run `release-1` |
 | RTL comparison | pass | pass on the final netlist (registers and outputs proved, 423 of 57,085 compare points rest on 20,000 random cycles); 12,162 of 16,101 registers differed on `signoff-1` | run `release-1` on the final database of run `eco-7` |
 | Scan chains | eight, lengths within one flop | 2,304 or 2,303 flops, reordered by leaf driver at the tree stage; all eight shift correctly on the final netlist (0 of 8 fail, 4,865 cycles) | `make scan-shift` on the final netlist of run `eco-7`, in run `release-1` |
-| Setup WNS at SS (func) | 0 | -30.0 ps on 123 of 40,667 endpoints on the final database (-68.7 ps and 355 endpoints on the routed database of `route-7`; -24.8 ps at global routing, run `grt-6`; -34.6 ps in closure pass 2); -233.5 ps on `signoff-1` (missed) | run `release-1` on the final database of run `eco-7` (the same in `closure3-checks`); runs `grt-6`, `signoff-1` |
-| Hold WNS (func and shift, SS, TT, FF) | 0 | functional: pass at SS, TT and FF; shift: pass at SS and TT, -0.4 ps at FF on 1 endpoint (`register_write_data[2]` to an origin register) (missed); the reset synchronizer paths that missed by 66.3 ps in closure pass 2 pass; on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | run `release-1` on the final database of run `eco-7`; run `signoff-1` |
+| Setup WNS at SS (func) | 0 | release 1.0: -30.0 ps on 123 of 40,667 endpoints on the final database (-68.7 ps and 355 endpoints on the routed database of `route-7`; -24.8 ps at global routing, run `grt-6`; -34.6 ps in closure pass 2); -233.5 ps on `signoff-1`; closure pass 4: -10.6 ps on 8 endpoints (missed) | run `release-1` on the final database of run `eco-7` (the same in `closure3-checks`); runs `grt-6`, `signoff-1`; closure pass 4: run `eco2-checks` |
+| Hold WNS (func and shift, SS, TT, FF) | 0 | release 1.0: functional: pass at SS, TT and FF; shift: pass at SS and TT, -0.4 ps at FF on 1 endpoint (`register_write_data[2]` to an origin register) (missed); closure pass 4: pass in both modes at SS, TT and FF; the reset synchronizer paths that missed by 66.3 ps in closure pass 2 pass; on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | run `release-1` on the final database of run `eco-7`; run `signoff-1`; closure pass 4: run `eco2-checks` |
 | Mean clock arrival, core and fabric, at SS | balanced for shift | 323.2 and 316.9 ps, estimated wires, 11 chain buffers (run `cts-4`); about 505 and 72 ps on `signoff-1` | runs `cts-4`, `signoff-1` |
 | Insertion delay at SS, FF, TT | 350 ps | 378.5, 267.8, 304.3 ps on the final database, extracted wires (SS missed; FF and TT pass); 486.7, 307.0, 371.3 ps in closure pass 2; 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree` on the final database of run `eco-7`, in run `release-1`; run `signoff-1` |
 | Skew at SS, FF, TT | 80 ps | 65.1, 52.3, 54.7 ps on the final database, extracted wires (pass); 80.4, 57.9, 65.4 ps in closure pass 2; 139.1, 100.0, 113.2 ps on `signoff-1` | as above |
@@ -59,7 +67,7 @@ Each miss is listed below with its figure, cause and attempts, and in `signoff/p
 | Logic and constraint checks on the final database | pass | equiv, structure, crossings, gatesim (22 runs), placement, macros, grid, corners, sdc, constrained and exceptions pass | run `release-1` |
 | Power at TT | (estimate for the SoC) | 74.6 mW, 60.7 mW of it in the macros (estimate) | run `release-1` on the final database of run `eco-7` |
 | Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch (estimate: the SRAM power rests on typical views); 3.39% and 3.11% on `signoff-1` | run `release-1` on the final database of run `eco-7` |
-| Slew | 320 ps data, 60 ps clock | data: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree (missed; 1,723 pins and 568.9 ps in closure pass 2); clock: within 60 ps at SS, TT and FF, and every item of the clocks check passes (64.0 ps on 64 pins at TT in closure pass 2; 106.4 ps on 41 pins on `signoff-1`) | run `release-1` on the final database of run `eco-7`; run `signoff-1` |
+| Slew | 320 ps data, 60 ps clock | data: release 1.0: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree (missed; 1,723 pins and 568.9 ps in closure pass 2); closure pass 4: pass in both modes at SS, TT and FF (the `test_mode` tree split in the ECO); clock: within 60 ps at SS, TT and FF, and every item of the clocks check passes (64.0 ps on 64 pins at TT in closure pass 2; 106.4 ps on 41 pins on `signoff-1`) | run `release-1` on the final database of run `eco-7`; run `signoff-1`; closure pass 4: run `eco2-checks` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; 126 in closure pass 2, 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-7`, in run `release-1` |
 | Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 38.1, 28.0 and 22.3 ps of the block at SS, TT and FF at the compared ports (40.4, 28.5, 22.2 ps in closure pass 2) | `make views` in run `release-1` (`runs/release1_views.txt`) |
 | CI | passes with an empty HOME, aim 20 min | pass in 20 min 15 s on five cores with an empty HOME at commit `c6a7554`, and 19 min 29 s at `ed37c28` beside a sign-off run (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met once and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
@@ -97,7 +105,7 @@ also needs Rumur (Debian package `rumur`).
 | `make ci` | The test command: the model's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make place` | Synthesis, floorplan with power grid and rules, and placement with timing repair |
-| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `route` (detailed routing, resumable), `eco` (setup and hold repair on the routed database), `final` (fill and final views) and `gds` |
+| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `route` (detailed routing, resumable), `eco` (the `test_mode` tree split, slew, hold and setup repair on the routed database), `eco2` (a second such round on the ECO's own database), `final` (fill and final views) and `gds` |
 | `make views` | The hand-off views of the final database: netlists, LEF abstract with its reserved-track check, Liberty models at SS, TT and FF, SPEF and the mode SDCs (also run by `make signoff`) |
 | `make signoff` | `signoff run signoff/oce.toml` on the final database and GDS (both modes, every corner), then the project's own checks: `checks`, `rules-report`, `scan-shift` on the final netlist, `clock-tree` and `views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks-selftest`, `make scan-shift-selftest`, `make clock-tree-selftest` | Each own check on an input made bad on purpose, which it must fail |
@@ -141,24 +149,21 @@ integration notes and the records of every run that decided something.
   `make signoff` has run with `build/` empty at the released commit: the flow takes about 3.6
   hours and the sign-off about 2, more than one working session beside the release run. The
   databases are those that closure pass 3 built from an empty folder with the same inputs.
-- Setup misses by 30.0 ps on 123 endpoints after the ECO (run `release-1`, the same figure as the
-  ECO's own report). The worst path crosses a chain of five placement buffers on a walker
-  state's decoded fanout, one BUFx3 of them taking 171.1 ps. The ECO sizes and swaps threshold
-  flavours only, because rebuffering on incremental global routes stopped the resizer in earlier
-  runs (RSZ-0074). It times the nets that it changes on placement estimates, and that estimate
-  was 35 ps optimistic. Sizing repair on the ECO's own database, with every net extracted,
-  reached +5.4 ps with 70 cells resized in a trial that was not routed (run `eco-try-c`, run
-  record "Release 1.0: the whole sign-off and the release run"). Shift hold misses by 0.4 ps at
-  FF on one AHB register path, which repair leaves; a buffer in front of that register's data
-  pin took it to +0.7 ps in the same trial.
-- Data slew is over 320 ps on 110 pins at SS, all of them test inputs of walker clock gate
-  copies on the `test_mode` tree. `test_mode` is a constant in both modes' constraints, so no
-  repair looks at its net. The tree stage buffered it on placement estimates, and its nets of 40
-  to 100 loads read up to 2.5 times that estimate once routed (136 ps estimated and 347 ps
-  extracted on an 85-load net). Splitting each such net into groups of at most 16 loads within
-  20 um took 119 buffers and brought the worst load to 235.2 ps in a trial on the ECO database,
-  with the new nets estimated (run `eco-try-b`). Freeing `test_mode` for `repair_design` on the
-  final database had left 80 of 142 pins (run `eco-try-a`).
+- Setup misses by 10.6 ps on 8 endpoints on the database of closure pass 4 (run
+  `eco2-checks`; -30.0 ps on 123 in release 1.0, run `release-1`). The ECO sizes and swaps
+  threshold flavours only, because rebuffering on incremental global routes stopped the resizer
+  in earlier runs (RSZ-0074). It times the nets that it reroutes on placement estimates, so each
+  round ends short of its own figure: the first round of closure pass 4 ended at -25.1 ps and the
+  second, which saw those nets extracted, at -10.6 ps. Attempts: setup repair at global routing
+  (`grt-5`, `grt-6`), one ECO round (`eco-6`, `eco-7`), and two rounds (`eco-8`, `eco2-1`). A third
+  round costs about 55 minutes, most of it the router's first pass. Hold, shift hold included,
+  passes in closure pass 4.
+- Data slew passes on the database of closure pass 4 (run `eco2-checks`). In release 1.0 it is
+  over 320 ps on 110 pins at SS, all of them test inputs of walker clock gate copies on the
+  `test_mode` tree. `test_mode` is a constant in both modes' constraints, so no repair looks at
+  its net. The tree stage buffered it on placement estimates, and its nets of 40 to 100 loads
+  read up to 2.5 times that estimate once routed. The ECO now splits each of those nets into
+  groups of at most 16 loads within 20 um (119 buffers in run `eco-8`).
 - The clock tree misses its insertion limit at SS only (378.5 ps against 350 ps; 304.3 ps at TT
   and 267.8 ps at FF pass, and skew passes at every corner). Three attempts are recorded:
   leaf-level clock gates, a buffered trunk from the pin with the chains reordered by leaf
