@@ -110,8 +110,9 @@ checks ran beside it (``runs/closure4_checks.txt``).
      - 139, 0, 0
      - 139, 0, 0
 
-The electrical check failed only on its pending row, which had nothing left to cover, so that
-row is removed. The worst setup path now runs from one walker state flop to another
+The electrical check failed only on its pending row, which had nothing left to cover on this
+database. The row stays, with the figures of the last whole run (``release-1``), until a whole
+run on this database shows the check passing. The worst setup path now runs from one walker state flop to another
 (``u_walker[0].u_walker.state[0][0]`` to ``state[1][1]``).
 
 .. image:: closure4_final.png

@@ -36,7 +36,7 @@ modes at every corner, the clocks check passes, and setup misses by 10.6 ps on 8
 `v1.0` keeps the release's own record and pending rows.
 
 Each miss is listed below with its figure, cause and attempts, and in `signoff/pending`, whose
-rows now follow the newest database for the checks that judged it.
+rows give the figures of the last whole run, `release-1`, and those of closure pass 4.
 
 ## Targets and results
 
