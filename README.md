@@ -70,7 +70,7 @@ rows give the figures of the last whole run, `release-1`, and those of closure p
 | Slew | 320 ps data, 60 ps clock | data: release 1.0: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree (missed; 1,723 pins and 568.9 ps in closure pass 2); closure pass 4: pass in both modes at SS, TT and FF (the `test_mode` tree split in the ECO); clock: within 60 ps at SS, TT and FF, and every item of the clocks check passes (64.0 ps on 64 pins at TT in closure pass 2; 106.4 ps on 41 pins on `signoff-1`) | run `release-1` on the final database of run `eco-7`; run `signoff-1`; closure pass 4: run `eco2-checks` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; 126 in closure pass 2, 353 in run `route-5`) (missed) | `make rules-report` on the final database of run `eco-7`, in run `release-1` |
 | Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 38.1, 28.0 and 22.3 ps of the block at SS, TT and FF at the compared ports (40.4, 28.5, 22.2 ps in closure pass 2) | `make views` in run `release-1` (`runs/release1_views.txt`) |
-| CI | passes with an empty HOME, aim 20 min | pass in 20 min 15 s on five cores with an empty HOME at commit `c6a7554`, and 19 min 29 s at `ed37c28` beside a sign-off run (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met once and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
+| CI | passes with an empty HOME, aim 20 min | pass in 19 min 19 s on five cores with an empty HOME at commit `fe983a3`; 20 min 15 s at `c6a7554`, and 19 min 29 s at `ed37c28` beside a sign-off run (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met twice and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
 
 ## Layout of the repository
 
