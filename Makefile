@@ -18,7 +18,8 @@ GRT_INPUTS := $(BUILD)/cts.sha256 flow/grt.tcl flow/rules.tcl flow/oce_func.sdc 
 ROUTE_INPUTS := $(BUILD)/grt.sha256 flow/route.tcl $(PLATFORM)
 ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 ECO2_INPUTS := $(BUILD)/eco.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
-FINAL_INPUTS := $(BUILD)/eco2.sha256 flow/final.tcl $(PLATFORM)
+ECO3_INPUTS := $(BUILD)/eco2.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc flow/oce_func_margin.sdc $(PLATFORM)
+FINAL_INPUTS := $(BUILD)/eco3.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
 
 # run_stage NAME, INPUTS, OUTPUT, COMMAND
@@ -38,7 +39,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place scan cts grt route eco eco2 final gds picture signoff ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt route eco eco2 eco3 final gds picture signoff ci-flow check-floorplan
 
 all: place
 
@@ -72,7 +73,12 @@ eco: route
 eco2: eco
 	$(call run_stage,eco2,$(ECO2_INPUTS),$(BUILD)/5_eco2.odb,OCE_ECO_IN=$(BUILD)/5_eco.odb OCE_ECO_OUT=$(BUILD)/5_eco2.odb OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
 
-final: eco2
+# A third round, repairing to 10 ps more setup slack on core_clk than the first two
+# (flow/oce_func_margin.sdc), since each round's routed result has missed its repaired slack
+eco3: eco2
+	$(call run_stage,eco3,$(ECO3_INPUTS),$(BUILD)/5_eco3.odb,OCE_ECO_IN=$(BUILD)/5_eco2.odb OCE_ECO_OUT=$(BUILD)/5_eco3.odb OCE_ECO_SDC=flow/oce_func_margin.sdc OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
+
+final: eco3
 	$(call run_stage,final,$(FINAL_INPUTS),$(BUILD)/6_final.odb,nice openroad -no_init -exit flow/final.tcl)
 
 gds: final

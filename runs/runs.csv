@@ -65,3 +65,4 @@ eco-try-c,setup repair by sizing on the ECO database of eco-7 with every net ext
 eco-8,ECO on route-7 with the test_mode tree split (119 buffers) and hold mend (415 cells added; 48 resized; 897 nets rerouted in 36 min 33 s; 0 violations; 47.7 GB peak),-25.1,-978,-0.5,,0,
 eco2-1,second ECO round on the database of eco-8 (21 cells added; 57 resized; 210 nets rerouted in 39 min 13 s; 0 violations; 47.8 GB peak),-10.6,-45,7.1,,0,
 eco2-checks,signoff run --only slack electrical clocks on the final database of eco2-1 (electrical and clocks pass; hold passes; setup -10.6 ps on 8 endpoints),-10.6,-45,7.1,,,
+eco3-1,third ECO round on the database of eco2-1 against the functional constraints with 10 ps more setup uncertainty on core_clk (7 cells added; 65 resized; 261 nets rerouted in 36 min 58 s; 0 violations; 47.8 GB peak; setup -4.4 ps on 12 endpoints against those constraints; every failing path in core_clk),,,7.0,,0,
