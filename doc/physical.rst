@@ -371,3 +371,14 @@ count starts again at 0, and its first three passes on a routed database only ch
 resumed session costs about three checking passes. On a small test design a route split over two
 or three sessions reached zero violations as a continuous one did.
 
+The last setup and hold misses are fixed on the routed database by a scripted ECO in three rounds
+(stages ``eco``, ``eco2`` and ``eco3``), each on the database of the one before. A round extracts
+its input, splits the ``test_mode`` tree's nets whose extracted slew passes 240 ps into groups of
+at most 16 loads within 20 um, repairs slew, hold and setup by sizing, pin swaps and threshold
+flavours, and puts a buffer in front of any hold endpoint that repair leaves. Rebuffering is left
+out, because on incremental global routes it stopped the resizer. Only added and resized cells
+are legalized, and only the nets whose pins changed are routed again, to zero router violations.
+A round times those nets on placement estimates, so its routed result fell short of its repaired
+slack, by 30.3 ps in the first round and 16.5 ps in the second. The third round therefore repairs
+against the functional constraints with 10 ps more setup uncertainty on ``core_clk``. Run records
+"Closure pass 4" and "Closure pass 5" give each round's figures.

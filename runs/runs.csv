@@ -66,3 +66,5 @@ eco-8,ECO on route-7 with the test_mode tree split (119 buffers) and hold mend (
 eco2-1,second ECO round on the database of eco-8 (21 cells added; 57 resized; 210 nets rerouted in 39 min 13 s; 0 violations; 47.8 GB peak),-10.6,-45,7.1,,0,
 eco2-checks,signoff run --only slack electrical clocks on the final database of eco2-1 (electrical and clocks pass; hold passes; setup -10.6 ps on 8 endpoints),-10.6,-45,7.1,,,
 eco3-1,third ECO round on the database of eco2-1 against the functional constraints with 10 ps more setup uncertainty on core_clk (7 cells added; 65 resized; 261 nets rerouted in 36 min 58 s; 0 violations; 47.8 GB peak; setup -4.4 ps on 12 endpoints against those constraints; every failing path in core_clk),,,7.0,,0,
+release-1.1,make signoff SIGNOFF_ARGS=--record at 02a212e on the final database of eco3-1 (SIGNOFF OPEN: 27 pass; goals open; own checks: clock-tree insertion 378.7 ps at SS and rules 139 fail; views built; 1 h 53 min),5.65,,7.0,,0,21660
+release-1.1-bars,signoff run --release -j 6 at d426022 on the final database of eco3-1 (SIGNOFF FAIL: 28 pass; goals fails; record passes 20 of 20; 1 h 23 min),5.65,,7.0,,0,21660
