@@ -170,7 +170,10 @@ Its record is "Release 1.0: the whole sign-off and the release run".
 - The rules report counts 139 trunk segments below M6 beyond the 1 um pin-access box (126 in
   closure pass 2, 353 in `route-5`). The global routing stage routes the trunks again with M2 to
   M5 closed, and the rest are the detailed router's via stacks from clock buffer and gate pins up
-  to M6, which jog on M3 to M5 just outside the box (the longest listed 5.9 um). With the report
+  to M6, which jog on M3 to M5 just outside the box (the longest listed 5.9 um). Only that one
+  attempt targeted this count, against the three that the other misses had. A next one would
+  shrink each trunk net's M1 to M5 pin-tile guides to its cell box before detailed routing, which
+  means routing and the three ECO rounds again (about five hours) and a new whole sign-off. With the report
   failing on every routed database, its planted trunk fault has no passing baseline and was not
   run.
 - The sustained rate is 62.5 walker-cycles per query against 48. Three attempts were tried in
