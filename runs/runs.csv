@@ -68,3 +68,5 @@ eco2-checks,signoff run --only slack electrical clocks on the final database of 
 eco3-1,third ECO round on the database of eco2-1 against the functional constraints with 10 ps more setup uncertainty on core_clk (7 cells added; 65 resized; 261 nets rerouted in 36 min 58 s; 0 violations; 47.8 GB peak; setup -4.4 ps on 12 endpoints against those constraints; every failing path in core_clk),,,7.0,,0,
 release-1.1,make signoff SIGNOFF_ARGS=--record at 02a212e on the final database of eco3-1 (SIGNOFF OPEN: 27 pass; goals open; own checks: clock-tree insertion 378.7 ps at SS and rules 139 fail; views built; 1 h 53 min),5.65,,7.0,,0,21660
 release-1.1-bars,signoff run --release -j 6 at d426022 on the final database of eco3-1 (SIGNOFF FAIL: 28 pass; goals fails; record passes 20 of 20; 1 h 23 min),5.65,,7.0,,0,21660
+ci-rehearsal-02a212e,.ci/run on a fresh clone of 02a212e with an empty HOME on five cores beside release-1.1 (pass; 18 min 29 s),,,,,,
+ci-rehearsal-1e2d643,.ci/run on a fresh clone of the tag v1.1 (1e2d643) with an empty HOME on five cores (pass; 16 min 55 s),,,,,,
