@@ -15,10 +15,12 @@ PLACE_INPUTS := $(BUILD)/floorplan.sha256 flow/place.tcl flow/rules.tcl flow/oce
 SCAN_INPUTS := $(BUILD)/place.sha256 flow/scan.tcl flow/oce_func.sdc $(PLATFORM)
 CTS_INPUTS := $(BUILD)/scan.sha256 flow/cts.tcl flow/oce_func.sdc $(PLATFORM)
 GRT_INPUTS := $(BUILD)/cts.sha256 flow/grt.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
-ROUTE_INPUTS := $(BUILD)/grt.sha256 flow/route.tcl $(PLATFORM)
-ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
-ECO2_INPUTS := $(BUILD)/eco.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
-ECO3_INPUTS := $(BUILD)/eco2.sha256 flow/eco.tcl flow/eco_mend.tcl flow/rules.tcl flow/oce_func.sdc flow/oce_func_margin.sdc $(PLATFORM)
+TRUNK_INPUTS := $(BUILD)/grt.sha256 flow/trunk.sh flow/trunk_route.tcl flow/trunk_hold.tcl flow/rules.tcl \
+  checks/rules_report.tcl $(PLATFORM)
+ROUTE_INPUTS := $(BUILD)/trunk.sha256 flow/route.tcl flow/trunk_hold.tcl flow/rules.tcl $(PLATFORM)
+ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
+ECO2_INPUTS := $(BUILD)/eco.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
+ECO3_INPUTS := $(BUILD)/eco2.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc flow/oce_func_margin.sdc $(PLATFORM)
 FINAL_INPUTS := $(BUILD)/eco3.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
 
@@ -39,7 +41,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place scan cts grt route trunk-trial-global trunk-trial eco eco2 eco3 final gds picture signoff ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt trunk route eco eco2 eco3 final gds picture signoff ci-flow check-floorplan
 
 all: place
 
@@ -61,30 +63,13 @@ cts: scan
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),$(BUILD)/5_global.odb,nice openroad -no_init -exit flow/grt.tcl)
 
-route: grt
-	$(call run_stage,route,$(ROUTE_INPUTS),$(BUILD)/5_route.odb,OCE_STAGE_HASH=$$hash MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/route.tcl)
+# The clock trunk nets detail-routed alone, before every other net (flow/trunk.sh)
+trunk: grt
+	$(call run_stage,trunk,$(TRUNK_INPUTS),$(BUILD)/5_trunk.odb,bash flow/trunk.sh)
 
-# Trial, outside the chain: the clock trunks detail-routed alone inside windows round their cells
-# (flow/trunk_route.tcl) in a tree of its own under build/trial. trunk-trial-global gives the rules
-# report on that database, and trunk-trial runs the route stage's script on it and the rules
-# report on the routed result. The rules report fails trunk-trial while its trunk count is not
-# zero; on the trunk-only database the count is the result, and the target fails only when the
-# report does not give it.
-TRIAL := build/trial
-trunk-trial-global: grt
-	rm -rf $(TRIAL) && mkdir -p $(TRIAL)/build/flow
-	ln -s $(CURDIR)/flow $(TRIAL)/flow && ln -s $(CURDIR)/checks $(TRIAL)/checks
-	OCE_TRUNK_IN=$(BUILD)/5_global.odb OCE_TRUNK_OUT=$(TRIAL)/build/flow/5_global.odb \
-	  OCE_TRUNK_DIR=$(TRIAL)/build/flow/trunk MALLOC_ARENA_MAX=8 \
-	  nice openroad -no_init -exit flow/trunk_route.tcl > $(TRIAL)/trunk.log 2>&1
-	OCE_DB=$(TRIAL)/build/flow/5_global.odb nice openroad -no_init -exit checks/rules_report.tcl \
-	  > $(TRIAL)/rules_global.txt 2>&1; grep "^trunk_wire_off_m6_m7 [0-9]" $(TRIAL)/rules_global.txt
-
-trunk-trial: trunk-trial-global
-	cd $(TRIAL) && OCE_STAGE_HASH=trial MALLOC_ARENA_MAX=8 \
-	  nice openroad -no_init -exit flow/route.tcl > route.log 2>&1
-	cd $(TRIAL) && OCE_DB=build/flow/5_route.odb \
-	  nice openroad -no_init -exit checks/rules_report.tcl > rules.txt 2>&1
+# Every other net detail-routed, with the trunk wires held fixed
+route: trunk
+	$(call run_stage,route,$(ROUTE_INPUTS),$(BUILD)/5_route.odb,MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/route.tcl)
 
 # Setup and hold repair on the routed database, with incremental routing
 eco: route

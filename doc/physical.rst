@@ -339,12 +339,27 @@ need one in shift, and the stage repairs the scan enable and test mode trees for
 tree is built.
 
 The detailed router takes those guides as a preference. Where a short run on M3 to M5 is cheaper
-than the via stack to M6, it joins nearby trunk pins below M6, and 139 such segments remain on
-the final database. A trial outside the chain (``make trunk-trial``) detail-routes the trunks
-first, alone, with M2 to M5 blocked outside a window round each trunk cell and walls between
-overlapping windows (``flow/trunk_route.tcl``). The route stage then routes every other net round
-them. That left 14 segments on the trial's routed database, and 14 after a first ECO round on
-it. The chain does not yet include it (run record "Rules report: clock trunks routed first inside cell windows (trial)").
+than the via stack to M6, it joins nearby trunk pins below M6, and 139 such segments remained on
+the final database of release 1.1. So the trunk stage (``flow/trunk.sh``) detail-routes the 184
+trunk nets alone, between global and detailed routing, before any other net has a wire:
+
+1. One session routes every trunk net with M2 to M5 blocked outside a window round each trunk
+   cell (its box plus 0.9 um, inside the rules report's 1 um) and walls between overlapping
+   windows (``flow/trunk_route.tcl``). Every other net is held back as a special net for the
+   session.
+2. The rules report lists the trunk segments below M6 that are left. On the chain's database
+   there were 8: short M5 runs through a window opened for another net's cell, and M3 runs
+   between neighbouring gates where a wall was left out. Their nets are routed again in repair
+   sessions. Each session opens only the windows of its own nets' cells and holds every other
+   trunk net fixed. Nets whose cells lie within 6.8 um of each other go to different sessions.
+   The report is then read again, for up to three rounds.
+
+The route stage and the ECO rounds hold the trunk wires fixed while they route the rest
+(``flow/trunk_hold.tcl``). For the session, each trunk net's wiring is copied into special
+wires, which the router reads as fixed shapes, and the net is marked special. Without that, the
+router ripped up and routed some trunk nets again where they met other nets, six of them below
+M6 (run ``route-trunk-1``). The run records "Rules report: clock trunks routed first inside cell
+windows (trial)" and "Closure pass 6: clock trunks routed first and held fixed" give the figures.
 
 Routing
 -------
@@ -372,12 +387,10 @@ capacity, M5 at 10%, M7 at 1%) took the router's first pass from 1 hour 52 minut
 violations to 25 minutes and 40,236 violations (run ``route-5``), at the same 47.8 GB peak.
 
 Detailed routing runs on M2 to M7 with the reserved M7 tracks obstructed; M8 and M9 carry only
-the supply straps and pins. The router writes its database after every pass, one folder per
-session, and a later session with unchanged stage inputs starts from the newest of them without
-redoing pin access. It keeps the wires it finds and repairs from their violations, but its pass
-count starts again at 0, and its first three passes on a routed database only check it, so each
-resumed session costs about three checking passes. On a small test design a route split over two
-or three sessions reached zero violations as a continuous one did.
+the supply straps and pins. Up to closure pass 5 the router wrote its database after every pass,
+and a later session resumed from the newest of them. With the trunk nets held fixed that no
+longer serves, since the held nets in such a snapshot have no regular wiring, so the route stage
+now runs in one session.
 
 The last setup and hold misses are fixed on the routed database by a scripted ECO in three rounds
 (stages ``eco``, ``eco2`` and ``eco3``), each on the database of the one before. A round extracts

@@ -246,9 +246,12 @@ dict for {name terms} $pins_after {
 # Block pins off their layer's tracks
 # The router reaches such a pin by an access point of its own (DRT-0422), and in an ECO it read
 # the stored wire of the core_clk pin as open (DRT-0206 in run eco-5). Those nets are routed anew.
+# A trunk net is held fixed below and the router does not read its wire, so it keeps its wire.
+set trunk_names [lmap net [trunk_nets] {$net getName}]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  if {[$net getName] in $trunk_names} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       set layer [$box getTechLayer]
@@ -285,6 +288,17 @@ set end_iter 0
 if {[info exists ::env(OCE_ECO_ROUTE_END_ITER)]} {
   set end_iter $::env(OCE_ECO_ROUTE_END_ITER)
 }
+# The clock trunk nets keep their wires: the router ripped up and routed trunk nets again where
+# they met changed nets, so those with a wire are held fixed as special wires while it runs
+# (flow/trunk_hold.tcl), as in the route stage. A trunk net that lost its wire here is routed.
+source flow/trunk_hold.tcl
+set held {}
+foreach net [trunk_nets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend held [hold_net $net 1]
+  }
+}
+step "[llength $held] trunk nets held fixed"
 # The router can stop on a pin without an access point (DRT-1231), also on nets that repair did
 # not touch. Those nets lose their wires too and the router runs again.
 set route_log $out_dir/${out_tag}_route.log
@@ -338,6 +352,9 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
   step "DRT-1231 or DRT-0206 on [llength $blocked] nets ([join [lmap net $blocked {$net getName}] {, }]), routing again"
+}
+foreach record $held {
+  release_net $record
 }
 check_antennas -report_file $out_dir/${out_tag}_antennas.txt
 set violations_after [drc_markers]

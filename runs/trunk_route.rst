@@ -8,9 +8,11 @@ trunk guide below M6 is longer than one routing tile. On the final databases of 
 
 The trial runs outside the build chain. It starts from the global routing database of closure
 pass 3, which is the one that the released database was routed from, and it leaves the chain's
-databases as they are. ``make trunk-trial`` repeats its two steps and the rules report in
-``build/trial``, and ``make trunk-trial-global`` stops after the first step and its rules report.
-The runs below were the same commands, run by hand at eight threads on the
+databases as they are. At commit ``48651b8``, ``make trunk-trial`` repeated its two steps and the
+rules report in ``build/trial``, and ``make trunk-trial-global`` stopped after the first step and
+its rules report. Both targets have since given way to the chain's trunk stage (run record
+"Closure pass 6: clock trunks routed first and held fixed"), whose first session is this
+record's run ``trunk-3``. The runs below were the same commands, run by hand at eight threads on the
 15-core, 48 GB machine. The flow inputs were those of commit ``f2165a7``, plus
 ``flow/trunk_route.tcl`` as committed with this record.
 Figures are the tools' own lines from the logs named with them.

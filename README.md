@@ -32,10 +32,13 @@ folder at commit `11857c4`; closure passes 4 and 5 added the three ECO rounds on
 `make signoff` has run with `build/` empty at the released commit (see What is open). Release
 1.0 (tag `v1.0`, the final database of closure pass 3) keeps its own record and pending rows.
 
-Commits after the tag add records and one trial outside the chain: `flow/trunk_route.tcl` and
-`make trunk-trial`, which route the clock trunks before every other net (run record "Rules
-report: clock trunks routed first inside cell windows (trial)"). No input of a chain stage
-differs from the tag, so the figures here are still those of release 1.1.
+Commits after the tag change the build chain. A new stage, `trunk`, detail-routes the clock
+trunk nets alone between global and detailed routing, and routes again, net by net, each trunk
+net that the rules report then lists. The route stage and the ECO rounds hold the trunk wires
+fixed while they route the rest (run records "Rules report: clock trunks routed first inside cell
+windows (trial)" and "Closure pass 6: clock trunks routed first and held fixed"). The stages up
+to `grt` are unchanged. The new chain's databases are not finished: the README's figures,
+picture and release are still those of release 1.1, built by the chain as it was at the tag.
 
 Each miss is listed below with its figure, cause and attempts, and in `signoff/pending`.
 
@@ -106,17 +109,16 @@ also needs Rumur (Debian package `rumur`).
 | `make ci` | The test command: the model's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make place` | Synthesis, floorplan with power grid and rules, and placement with timing repair |
-| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `route` (detailed routing, resumable), `eco` (the `test_mode` tree split, slew, hold and setup repair on the routed database), `eco2` (a second such round on the ECO's own database), `eco3` (a third round, repairing to 10 ps more setup slack on `core_clk`), `final` (fill and final views) and `gds` |
-| `make trunk-trial` | A trial outside the chain: the clock trunks detail-routed alone inside windows round their cells, the route stage's script on that database, and the rules report on the result, all in `build/trial` (about 2 hours; it fails while the trunk count is not zero) |
+| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `trunk` (the clock trunk nets detail-routed alone, and repaired net by net), `route` (detailed routing of the rest, with the trunk wires held fixed), `eco` (the `test_mode` tree split, slew, hold and setup repair on the routed database), `eco2` (a second such round on the ECO's own database), `eco3` (a third round, repairing to 10 ps more setup slack on `core_clk`), `final` (fill and final views) and `gds` |
 | `make views` | The hand-off views of the final database: netlists, LEF abstract with its reserved-track check, Liberty models at SS, TT and FF, SPEF and the mode SDCs (also run by `make signoff`) |
 | `make signoff` | `signoff run signoff/oce.toml` on the final database and GDS (both modes, every corner), then the project's own checks: `checks`, `rules-report`, `scan-shift` on the final netlist, `clock-tree` and `views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks-selftest`, `make scan-shift-selftest`, `make clock-tree-selftest` | Each own check on an input made bad on purpose, which it must fail |
 | `make model` | The Murphi models (outside CI, about four minutes) |
 | `checks/report_excerpt.py REPORT RUN OUT` | Writes a short excerpt of a sign-off report (status and failing items of each check, figures) for the run records; the excerpt names this script as its generator |
 
-`build/` holds every result. The route stage writes its database after every router pass, and a
-later `make route` with unchanged inputs resumes from the newest of them. Each stage keeps a SHA-256 of its inputs and runs again only when
-they change. `.ci/run` installs what CI needs and runs `make ci`.
+`build/` holds every result. Each stage keeps a SHA-256 of its inputs and runs again only when
+they change. The route stage runs in one session of about an hour and a half; it can't resume from
+the router's per-pass snapshots, since the trunk nets held fixed in them have no regular wiring. `.ci/run` installs what CI needs and runs `make ci`.
 
 The detailed routing stage peaks at 47.8 GB in its first pass at eight threads (runs `route-2`,
 `route-3` and `route-5`), the whole memory of the 48 GB machine it ran on, and pushed up to 12 GB
