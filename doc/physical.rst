@@ -358,8 +358,11 @@ The route stage and the ECO rounds hold the trunk wires fixed while they route t
 (``flow/trunk_hold.tcl``). For the session, each trunk net's wiring is copied into special
 wires, which the router reads as fixed shapes, and the net is marked special. Without that, the
 router ripped up and routed some trunk nets again where they met other nets, six of them below
-M6 (run ``route-trunk-1``). The run records "Rules report: clock trunks routed first inside cell
-windows (trial)" and "Closure pass 6: clock trunks routed first and held fixed" give the figures.
+M6 (run ``route-trunk-1``). In closure pass 6 the first session left 8 trunk segments, one round
+of three repair sessions left 0, and the report stayed at 0 on the routed database, after each
+ECO round and on the final database. The run records "Rules report: clock trunks routed first
+inside cell windows (trial)" and "Closure pass 6: clock trunks routed first and held fixed" give
+the figures.
 
 Routing
 -------

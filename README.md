@@ -32,13 +32,21 @@ folder at commit `11857c4`; closure passes 4 and 5 added the three ECO rounds on
 `make signoff` has run with `build/` empty at the released commit (see What is open). Release
 1.0 (tag `v1.0`, the final database of closure pass 3) keeps its own record and pending rows.
 
-Commits after the tag change the build chain. A new stage, `trunk`, detail-routes the clock
-trunk nets alone between global and detailed routing, and routes again, net by net, each trunk
-net that the rules report then lists. The route stage and the ECO rounds hold the trunk wires
-fixed while they route the rest (run records "Rules report: clock trunks routed first inside cell
-windows (trial)" and "Closure pass 6: clock trunks routed first and held fixed"). The stages up
-to `grt` are unchanged. The new chain's databases are not finished: the README's figures,
-picture and release are still those of release 1.1, built by the chain as it was at the tag.
+Commits after the tag change the build chain (closure pass 6, run record "Closure pass 6: clock
+trunks routed first and held fixed"). A new stage, `trunk`, detail-routes the clock trunk nets
+alone between global and detailed routing, and routes again, net by net, each trunk net that the
+rules report then lists. The route stage and the ECO rounds hold the trunk wires fixed while they
+route the rest. The stages up to `grt` are unchanged. At commit `db22d36` the new chain was built
+through `gds` (runs `trunk-4`, `route-8`, `eco-9`, `eco2-2`, `eco3-2`):
+
+- The rules report gives 0, 0 and 0 on the routed database, after each ECO round and on the final
+  database, where release 1.1 had 139 trunk segments.
+- Setup is worse: the third ECO round ends about 11 ps short at SS by the flow's own timing, where
+  release 1.1 passes by 5.7 ps. Clock insertion at SS is 382.1 ps (378.7 ps in release 1.1).
+- The sign-off command has not judged the new final database.
+
+So the README's targets, picture and release are still those of release 1.1, built by the chain
+as it was at the tag.
 
 Each miss is listed below with its figure, cause and attempts, and in `signoff/pending`.
 
@@ -72,7 +80,7 @@ Each miss is listed below with its figure, cause and attempts, and in `signoff/p
 | Power at TT | (estimate for the SoC) | 74.6 mW, 60.7 mW of it in the macros (estimate) | run `release-1.1` on the final database of run `eco3-1` |
 | Static IR drop | 3% per rail | 2.67% VDD (18.7 mV), 2.36% VSS (16.5 mV), static with ideal supplies on the M9 pins, with the M7 straps at half the pitch (estimate: the SRAM power rests on typical views); 3.39% and 3.11% on `signoff-1` | run `release-1.1` on the final database of run `eco3-1` |
 | Slew | 320 ps data, 60 ps clock | data: pass in both modes at SS, TT and FF (the `test_mode` tree split in the ECO); release 1.0: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree; clock: 58.0 ps at worst, and every item of the clocks check passes (106.4 ps on 41 pins on `signoff-1`) | run `release-1.1` on the final database of run `eco3-1`; runs `release-1`, `signoff-1` |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; the same 139 in release 1.0, 126 in closure pass 2, 353 in run `route-5`) (missed); 14, 0, 0 on the routed database of a trial outside the chain that routes the trunks first (run `route-trunk-1`), and the same after its first ECO round (run `eco-trunk-1`); not carried through the other rounds | `make rules-report` on the final database of run `eco3-1`, in run `release-1.1`; `make trunk-trial` (run record "Rules report: clock trunks routed first inside cell windows (trial)") |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database of release 1.1: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; the same 139 in release 1.0, 126 in closure pass 2, 353 in run `route-5`) (missed); 0, 0, 0 on every database of closure pass 6 from the route on (runs `route-8`, `eco-9`, `eco2-2`, `eco3-2` and its final database), not yet in a whole sign-off | `make rules-report` on the final database of run `eco3-1`, in run `release-1.1`; `checks/rules_report.tcl` on the databases of closure pass 6 at commit `db22d36` (run record "Closure pass 6: clock trunks routed first and held fixed") |
 | Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 37.6, 27.8 and 21.8 ps of the block at SS, TT and FF at the compared ports (38.1, 28.0, 22.3 ps in release 1.0) | `make views` in run `release-1.1` (`runs/release11_views.txt`) |
 | CI | passes with an empty HOME, aim 20 min | pass in 17 min 28 s on five cores with an empty HOME at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met four times and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
 
@@ -144,8 +152,9 @@ integration notes and the records of every run that decided something.
   the rate goal open, and the release bars SIGNOFF FAIL on
   that goal alone.
 - **Open.** The sustained rate (62.5 against 48), insertion at SS (378.7 ps against 350 ps) and
-  the rules report's trunk count (139) stay open. Each is listed below with its cause and
-  attempts.
+  the rules report's trunk count (139) stay open in release 1.1. Each is listed below with its
+  cause and attempts. Closure pass 6 brings the trunk count to 0 on a new final database that
+  the sign-off command has not yet judged.
 - **Closed since 1.0.** Setup (+5.7 ps, from -30.0 ps), shift hold (+7.0 ps, from -0.4 ps) and
   data slew on the `test_mode` tree (from 110 pins over 320 ps) pass.
 - **Views.** `make views` builds the hand-off views into `build/views/`. None is committed.
@@ -175,22 +184,23 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   driver, and SLVT clock cells with stronger tree buffers and 50 um leaf clusters after trials of
   seven variants. The tree from the southwest pin is four trunk buffers, six tree buffers and a
   leaf driver deep, and that depth is what remains.
-- The rules report counts 139 trunk segments below M6 beyond the 1 um pin-access box (126 in
-  closure pass 2, 353 in `route-5`). The detailed router takes a trunk's global route as a
-  preference. It joins nearby pins on M3 to M5 where that is cheaper than the via stack to M6:
-  two clock gates 3.2 um apart in one column, for example, are joined by 3.26 um of M3.
-  Two attempts are recorded, against the three that the other misses had.
-  - The global routing stage routes the trunks again with M2 to M5 closed.
-  - In a trial outside the chain (`make trunk-trial`; run record "Rules report: clock trunks
-    routed first inside cell windows (trial)"), the trunks are detail-routed alone before every
-    other net, with M2 to M5 blocked outside windows round their cells. The route stage then
-    routes the rest. On the trial's routed database (run `route-trunk-1`, 0 router violations,
-    clock insertion 378.9 ps at SS against 378.4 ps without it) the count is 14. It stays 14
-    after the first ECO round (run `eco-trunk-1`), whose setup WNS is -20.6 ps against -25.1 ps
-    in the chain's first round.
-  The trial was not carried through the other two ECO rounds and a whole sign-off, about four
-  hours more, so the chain and the release still route without it. With the report failing on every
-  routed database, its planted trunk fault has no passing baseline and was not run.
+- The rules report counts 139 trunk segments below M6 beyond the 1 um pin-access box on the
+  final database of release 1.1 (126 in closure pass 2, 353 in `route-5`). The detailed router
+  takes a trunk's global route as a preference. It joins nearby pins on M3 to M5 where that is
+  cheaper than the via stack to M6: two clock gates 3.2 um apart in one column, for example, are
+  joined by 3.26 um of M3. Three attempts are recorded:
+  - The global routing stage routes the trunks again with M2 to M5 closed: 139 left.
+  - In a trial outside the chain (run record "Rules report: clock trunks routed first inside cell
+    windows (trial)"), the trunks are detail-routed alone before every other net, with M2 to M5
+    blocked outside windows round their cells: 14 left on the trial's routed database.
+  - The chain's trunk stage adds repair sessions, net by net with only each net's own windows
+    open, and the route stage and ECO rounds hold the trunk wires fixed (closure pass 6): 0 on the
+    routed database, after each ECO round and on the final database. The planted trunk fault on
+    a copy of that final database fails the report (count 1) beside the passing original.
+  The miss stays open until a whole sign-off of the new final database confirms the 0. That
+  database is about 11 ps short on setup at SS by the flow's own timing (about 17 ps behind
+  release 1.1, whose ECO rounds started 8.8 ps better), and its clock insertion at SS is 382.1 ps.
+  A fourth ECO round or a repair that times the changed nets on their routes comes next.
 - The sustained rate is 62.5 walker-cycles per query against 48. Three attempts were tried in
   trial builds (run record "Sustained query rate: three attempts"): the shared leaf scan reaches
   about 51.9 but adds 20,000 to 28,000 cells that do not fit the frozen outline, a context that
