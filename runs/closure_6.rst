@@ -248,7 +248,7 @@ Against the tighter constraints::
 The routed result fell 26.3 ps short of the repair's own line, against 9.5 ps in ``eco3-1``
 (closure pass 5), and failing endpoints rose from 71 to 115. The round gained 2.6 ps of WNS.
 Against the functional constraints that is about -11.3 ps, where closure pass 5 reached +5.7 ps
-at sign-off. The sign-off command has not yet timed this database.
+at sign-off.
 
 Final database and checks on it
 -------------------------------
@@ -267,6 +267,12 @@ Final database and checks on it
 - **Clock tree:** ``make clock-tree CLOCK_CORNERS=slow`` gave an insertion of 382.1 ps and a
   skew of 67.5 ps at SS on 18,370 sinks, with extracted wires. That is a miss (350 ps limit);
   closure pass 5 had 378.7 ps and 65.2 ps.
+- **Sign-off slack (run ``slack-6``).** ``signoff run signoff/oce.toml --only slack -j 8`` on
+  the final database (1,416 s, excerpt ``runs/closure6_signoff.txt``): setup at SS in func
+  -11.3 ps, on 15 of 40,667 endpoints that miss by 33.2 ps in all, from
+  ``u_walker[0].u_walker.stage3_context`` to ``minimum[22]`` of that walker's first stack level.
+  Setup passes at TT (+248.3 ps) and FF (+350.5 ps), and in shift. Hold passes in both modes at
+  every corner, by +8.3 ps at worst (FF). The check fails on that setup miss.
 - **Layout picture:** ``runs/closure6_final.png`` (``make picture``).
 - **Excerpts:** ``runs/closure6_checks.txt`` holds the trunk stage's lines, the three rounds'
   summaries and the rules and clock tree lines above.
@@ -274,9 +280,9 @@ Final database and checks on it
 What was not run
 ----------------
 
-- The whole sign-off (``make signoff``) was not run on this final database, so the sign-off
-  command has judged none of its figures. The figures above are the flow's and the project's own
-  checks'.
+- The whole sign-off (``make signoff``) was not run on this final database. The sign-off command
+  has judged only its slack (run ``slack-6``). The other figures above are the flow's and the
+  project's own checks'.
 - The README's targets, the release and the integration notes stay those of release 1.1.
 - The route stage's setup at the start of the ECO rounds was 8.8 ps worse than in closure pass
   3, and the three rounds ended about 17 ps short of closure pass 5. A fourth round, or a repair

@@ -41,9 +41,11 @@ through `gds` (runs `trunk-4`, `route-8`, `eco-9`, `eco2-2`, `eco3-2`):
 
 - The rules report gives 0, 0 and 0 on the routed database, after each ECO round and on the final
   database, where release 1.1 had 139 trunk segments.
-- Setup is worse: the third ECO round ends about 11 ps short at SS by the flow's own timing, where
-  release 1.1 passes by 5.7 ps. Clock insertion at SS is 382.1 ps (378.7 ps in release 1.1).
-- The sign-off command has not judged the new final database.
+- Setup is worse: the sign-off command's slack check on the new final database (run `slack-6`,
+  excerpt `runs/closure6_signoff.txt`) gives -11.3 ps at SS in func on 15 of 40,667 endpoints,
+  where release 1.1 passes by 5.7 ps. Hold passes by +8.3 ps. Clock insertion at SS is 382.1 ps
+  (378.7 ps in release 1.1).
+- No whole sign-off has run on the new final database.
 
 So the README's targets, picture and release are still those of release 1.1, built by the chain
 as it was at the tag.
@@ -198,8 +200,9 @@ Its record is "Release 1.0: the whole sign-off and the release run".
     routed database, after each ECO round and on the final database. The planted trunk fault on
     a copy of that final database fails the report (count 1) beside the passing original.
   The miss stays open until a whole sign-off of the new final database confirms the 0. That
-  database is about 11 ps short on setup at SS by the flow's own timing (about 17 ps behind
-  release 1.1, whose ECO rounds started 8.8 ps better), and its clock insertion at SS is 382.1 ps.
+  database misses setup at SS by 11.3 ps by the sign-off command (run `slack-6`; release 1.1
+  passes by 5.7 ps, and its ECO rounds started 8.8 ps better), and its clock insertion at SS is
+  382.1 ps.
   A fourth ECO round or a repair that times the changed nets on their routes comes next.
 - The sustained rate is 62.5 walker-cycles per query against 48. Three attempts were tried in
   trial builds (run record "Sustained query rate: three attempts"): the shared leaf scan reaches
