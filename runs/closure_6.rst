@@ -56,8 +56,8 @@ net's wire.
 Faults met on the way
 ---------------------
 
-Each of these was met in a run by hand on the trial's database of ``trunk-3``, before the stage
-ran. None of these runs gave a database that was kept.
+Each of these was met in a run outside ``make`` on the trial's database of ``trunk-3``, before
+the stage ran. None of these runs gave a database that was kept.
 
 - **A segmentation fault.** In the first repair session, the router routed the four nets to 0
   violations in 1 min 38 s, then stopped with a segmentation fault in
@@ -74,7 +74,7 @@ ran. None of these runs gave a database that was kept.
   router ran 1.46 um of M4 through the gap. With the cuts only round the routed nets' own cells,
   the net routed with 0 segments left.
 
-The route of the hand-built database was stopped after seven minutes, so that the route would
+The route of that database was stopped after seven minutes, so that the route would
 be the chain's own stage.
 
 Trunk stage (run ``trunk-4``)
@@ -111,8 +111,8 @@ and 0 after the first round of repairs. The stage took 28 min.
 
 ``flow/trunk_hold.tcl`` gained the clearing of access points while the first session ran. That
 session holds no net fixed, so it does not reach the changed lines, and the repair sessions
-started after the change. The stage's input stamp was then written by hand for the committed
-inputs, as ``make`` writes it.
+started after the change. The stage's input stamp was then written for the committed inputs,
+as ``make`` writes it, without running the stage again.
 
 Route (run ``route-8``)
 -----------------------

@@ -76,7 +76,7 @@ trunk-3,trial: as trunk-1 with 0.9 um windows per cell and 2350 walls across ove
 route-trunk-1,trial: route stage script on the trunk-3 database (7 passes in 1 h 27 min; first pass 41754 violations; 47.8 GB peak; rules report 14/0/0; clock insertion 378.9 ps and skew 66.6 ps at SS against 378.4 and 64.9 on route-7),,,,,0,
 eco-trunk-1,trial: first ECO round (flow/eco.tcl) on the route-trunk-1 database (386 cells added; 39 resized; 827 nets rerouted; 6 passes to 0 violations; 1 h 1 min; 48.9 GB peak; rules report still 14/0/0),-20.6,-796,-0.9,,0,
 ci-rehearsal-48651b8,.ci/run on a fresh clone of 48651b8 with an empty HOME on five cores (pass; 17 min 28 s),,,,,,
-trunk-repair-trial,repair sessions by hand on the trunk-3 database (first: segmentation fault in dbITerm::setAccessPoint after routing four nets; second: stopped by the script's check as the router removed the held nets' wiring; then three sessions to 0 trunk segments with walls cut round every trunk cell leaving 1 on clknet_leaf_2 and 0 once cut only round the routed nets' cells; not kept),,,,,0,
+trunk-repair-trial,repair sessions outside make on the trunk-3 database (first: segmentation fault in dbITerm::setAccessPoint after routing four nets; second: stopped by the script's check as the router removed the held nets' wiring; then three sessions to 0 trunk segments with walls cut round every trunk cell leaving 1 on clknet_leaf_2 and 0 once cut only round the routed nets' cells; not kept),,,,,0,
 trunk-4,trunk stage (make trunk) on the grt-6 database: first session as trunk-3 (20 min 26 s; 37.2 GB; 8 trunk segments) then one round of three repair sessions (4; 3 and 1 nets; 1 to 2 min each; up to 10.1 GB) to 0 trunk segments; 28 min,,,,,0,
 route-8,detailed route from trunk-4 with the 184 trunk nets held fixed (6 passes in 1 h 13 min; first pass 21 min 37 s and 40953 violations; 47.8 GB peak; rules report 0/0/0),-77.5,-3855,-8.0,,0,
 eco-9,first ECO round on route-8 with the trunk nets held fixed (395 cells added; 57 resized; 861 nets rerouted in 32 min 20 s; 0 violations; 47.8 GB peak; rules report 0/0/0),-38.0,-1473,0.8,,0,
