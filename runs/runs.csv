@@ -84,3 +84,4 @@ eco2-2,second ECO round on eco-9 with the trunk nets held fixed (22 cells added;
 eco3-2,third ECO round on eco2-2 against 10 ps more setup uncertainty on core_clk with the trunk nets held fixed (6 cells added; 64 resized; 240 nets rerouted in 29 min 39 s; 0 violations; 47.8 GB peak; setup -21.3 ps on 115 endpoints against those constraints; final database rules report 0/0/0 and clock insertion 382.1 ps at SS),,,9.1,,0,
 ci-rehearsal-db22d36,.ci/run on a fresh clone of db22d36 with an empty HOME on five cores beside the final checks of closure pass 6 (pass; 16 min 45 s),,,,,,
 slack-6,signoff run --only slack -j 8 on the final database of eco3-2 (setup -11.3 ps at SS func on 15 of 40667 endpoints; TT +248.3; FF +350.5; hold +8.3 ps at FF; 1416 s),-11.3,-33,8.3,,,
+ci-rehearsal-2864907,.ci/run on a fresh clone of 2864907 with an empty HOME on five cores (pass; 16 min 26 s),,,,,,

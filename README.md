@@ -84,7 +84,7 @@ Each miss is listed below with its figure, cause and attempts, and in `signoff/p
 | Slew | 320 ps data, 60 ps clock | data: pass in both modes at SS, TT and FF (the `test_mode` tree split in the ECO); release 1.0: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree; clock: 58.0 ps at worst, and every item of the clocks check passes (106.4 ps on 41 pins on `signoff-1`) | run `release-1.1` on the final database of run `eco3-1`; runs `release-1`, `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 139, 0, 0 on the final database of release 1.1: trunk wire below M6 in short jogs of via stacks near pins (the 40 listed total 64.3 um, longest 5.9 um; the same 139 in release 1.0, 126 in closure pass 2, 353 in run `route-5`) (missed); 0, 0, 0 on every database of closure pass 6 from the route on (runs `route-8`, `eco-9`, `eco2-2`, `eco3-2` and its final database), not yet in a whole sign-off | `make rules-report` on the final database of run `eco3-1`, in run `release-1.1`; `checks/rules_report.tcl` on the databases of closure pass 6 at commit `db22d36` (run record "Closure pass 6: clock trunks routed first and held fixed") |
 | Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 37.6, 27.8 and 21.8 ps of the block at SS, TT and FF at the compared ports (38.1, 28.0, 22.3 ps in release 1.0) | `make views` in run `release-1.1` (`runs/release11_views.txt`) |
-| CI | passes with an empty HOME, aim 20 min | pass in 16 min 45 s on five cores with an empty HOME at `db22d36` (the chain of closure pass 6), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met six times and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
+| CI | passes with an empty HOME, aim 20 min | pass in 16 min 26 s on five cores with an empty HOME at `2864907` (the records of closure pass 6), 16 min 45 s at `db22d36` (its chain), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met seven times and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
 
 ## Layout of the repository
 
