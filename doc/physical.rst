@@ -406,3 +406,13 @@ A round times those nets on placement estimates, so its routed result fell short
 slack, by 30.3 ps in the first round and 16.5 ps in the second. The third round therefore repairs
 against the functional constraints with 10 ps more setup uncertainty on ``core_clk``. Run records
 "Closure pass 4" and "Closure pass 5" give each round's figures.
+
+A fourth stage, ``eco4``, changes no wire. In closure pass 6 the three rounds lost 43.2, 19 and
+26 ps between their repaired and routed figures, and the routed result stayed 11.3 ps short at
+SS. The stage reads the failing setup paths against the same margin constraints on the extracted
+wires and swaps their logic cells to the SLVT twin, whose outline and pin shapes it compares with
+the cell's own. Clock network and sequential cells are left alone. A cell is swapped only where
+its output keeps at least 15 ps of hold slack, and any swap on a path that then drops under 8 ps
+of hold is undone. Since the wires stay, the extracted parasitics stay valid, and the stage times
+the written database again in a fresh session and stops if its figures differ. Run record
+"Closure pass 7: threshold swap on the routed database" gives its figures.
