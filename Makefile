@@ -21,7 +21,8 @@ ROUTE_INPUTS := $(BUILD)/trunk.sha256 flow/route.tcl flow/trunk_hold.tcl flow/ru
 ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 ECO2_INPUTS := $(BUILD)/eco.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 ECO3_INPUTS := $(BUILD)/eco2.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc flow/oce_func_margin.sdc $(PLATFORM)
-ECO4_INPUTS := $(BUILD)/eco3.sha256 flow/eco_vt.tcl flow/oce_func_margin.sdc $(PLATFORM)
+REROUTE_INPUTS := $(BUILD)/eco3.sha256 flow/reroute.tcl $(PLATFORM)
+ECO4_INPUTS := $(BUILD)/reroute.sha256 flow/eco_vt.tcl flow/oce_func_margin.sdc $(PLATFORM)
 FINAL_INPUTS := $(BUILD)/eco4.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
 
@@ -42,7 +43,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place scan cts grt trunk route eco eco2 eco3 eco4 final gds picture signoff ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt trunk route eco eco2 eco3 reroute eco4 final gds picture signoff ci-flow check-floorplan
 
 all: place
 
@@ -86,7 +87,10 @@ eco2: eco
 eco3: eco2
 	$(call run_stage,eco3,$(ECO3_INPUTS),$(BUILD)/5_eco3.odb,OCE_ECO_IN=$(BUILD)/5_eco2.odb OCE_ECO_OUT=$(BUILD)/5_eco3.odb OCE_ECO_SDC=flow/oce_func_margin.sdc OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
 
-eco4: eco3
+reroute: eco3
+	$(call run_stage,reroute,$(REROUTE_INPUTS),$(BUILD)/5_reroute.odb,MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/reroute.tcl)
+
+eco4: reroute
 	$(call run_stage,eco4,$(ECO4_INPUTS),$(BUILD)/5_eco4.odb,nice openroad -no_init -exit flow/eco_vt.tcl)
 
 final: eco4
