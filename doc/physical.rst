@@ -364,6 +364,14 @@ ECO round and on the final database. The run records "Rules report: clock trunks
 inside cell windows (trial)" and "Closure pass 6: clock trunks routed first and held fixed" give
 the figures.
 
+Holding has a fault. The router does not judge the wires it lays against a held net's shapes by
+every rule, so it reported zero violations where the sign-off command's layout check then found
+spacing markers beside trunk wires and one short to a trunk net (closure pass 7). A stage
+``reroute`` after the last ECO round therefore runs the router once more with every net regular.
+It repairs those violations, and in doing so it routes parts of some trunk nets again below M6:
+the rules report counts 14 trunk segments on 7 nets on its database. Run record "Closure pass 7:
+threshold swap on the routed database" gives the figures.
+
 Routing
 -------
 
@@ -407,9 +415,9 @@ slack, by 30.3 ps in the first round and 16.5 ps in the second. The third round 
 against the functional constraints with 10 ps more setup uncertainty on ``core_clk``. Run records
 "Closure pass 4" and "Closure pass 5" give each round's figures.
 
-A fourth stage, ``eco4``, changes no wire. In closure pass 6 the three rounds lost 43.2, 19 and
-26 ps between their repaired and routed figures, and the routed result stayed 11.3 ps short at
-SS. The stage reads the failing setup paths against the same margin constraints on the extracted
+The last stage on the routed database, ``eco4``, follows ``reroute`` and changes no wire. In
+closure pass 6 the three rounds lost 43.2, 19 and 26 ps between their repaired and routed
+figures, and the routed result stayed 11.3 ps short at SS. The stage reads the failing setup paths against the same margin constraints on the extracted
 wires and swaps their logic cells to the SLVT twin, whose outline and pin shapes it compares with
 the cell's own. Clock network and sequential cells are left alone. A cell is swapped only where
 its output keeps at least 15 ps of hold slack, and any swap on a path that then drops under 8 ps

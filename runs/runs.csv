@@ -18,7 +18,7 @@ route-1,detailed route from grt-1 (stopped at 80% of the first pass; 42649 viola
 route-2,detailed route from grt-2 at eight threads (first pass 1 h 56 min; 47.8 GB peak; stopped 11% into the second pass),,,,,77128,
 grt-3,global route with 30% of M2 and 20% of M3 free and 10% above (stage of make grt),-162.3,-191575,-119.8,0,,
 route-3,detailed route from grt-3 at eight threads (first pass 1 h 47 min; 47.8 GB peak; second pass ended with the machine),,,,,62667,
-route-4,detailed route from grt-3 at eight threads, one pass (1 h 52 min; 47.8 GB peak),,,,,62667,
+route-4,detailed route from grt-3 at eight threads; one pass (1 h 52 min; 47.8 GB peak),,,,,62667,
 signoff-1,make signoff on route-4 (functional SS setup; functional SS hold; shift hold -362.8 ps; router checker markers),-233.5,-216100,-99.0,,45292,22066
 synth-2,synthesis with register arrays mapped first (143129 cells; RTL comparison 4519 of 18432 registers on its floorplan),,,,,,19525
 place-2,placement at density 0.52 routability-driven (29 min),-30.0,-8311,12.7,,,
@@ -85,3 +85,16 @@ eco3-2,third ECO round on eco2-2 against 10 ps more setup uncertainty on core_cl
 ci-rehearsal-db22d36,.ci/run on a fresh clone of db22d36 with an empty HOME on five cores beside the final checks of closure pass 6 (pass; 16 min 45 s),,,,,,
 slack-6,signoff run --only slack -j 8 on the final database of eco3-2 (setup -11.3 ps at SS func on 15 of 40667 endpoints; TT +248.3; FF +350.5; hold +8.3 ps at FF; 1416 s),-11.3,-33,8.3,,,
 ci-rehearsal-2864907,.ci/run on a fresh clone of 2864907 with an empty HOME on five cores (pass; 16 min 26 s),,,,,,
+vt-1,trial: threshold swap script outside make on the eco3-2 database with swaps through swapMaster and each cell's hold read between swaps (157 swapped in two rounds; the timer read setup -1408.9 ps on 3 endpoints after the first round and +343.6 ps with TNS -20471 ps after the second; not kept),,,,,,
+vt-2,trial: as vt-1 with swaps through replace_cell (same figures; not kept),,,,,,
+vt-probe-1,probe: three cells of the worst path swapped in a batch on the eco3-2 database then timed (setup -15.42 ps against the margin constraints) and the written database timed in a fresh session (-15.42 ps),,,,,,
+vt-3,trial: threshold swap with hold read before a batch of swaps (154 then 3 cells; setup +0.2 ps against the margin constraints; fresh session agrees; not kept),,,9.1,,,
+vt-fault-1,fault: vt-3's script with the fresh session timed on the second ECO round's parasitics at a tolerance of 0.5 ps (setup 0.1 against 0.2 ps and hold 9.3 against 9.1 ps passed; the check missed the bad input),,,,,,
+vt-fault-2,fault: as vt-fault-1 at the stage's tolerance of 0.05 ps (stopped: hold WNS 9.106 ps in the session against 9.306 ps fresh; exit 1),,,,,,
+eco4-1,threshold swap stage (make eco4) on the eco3-2 database against the margin constraints (157 logic cells to SLVT in two rounds; 1 refused for hold; 0 undone; setup -21.3 ps on 115 endpoints to +0.2 ps; no wire changed; fresh session agrees; 349 s),,,9.1,,,
+whole-7,make signoff SIGNOFF_ARGS=--record in a fresh clone of da8b505 on cores 0 to 7; stopped after 52 min with no verdict to free the machine; items judged: drc fails (99 markers: M3.S.6 25; M4.S.2 64; M5.S.2 10) and lvs fails (1 short _000204_ to clknet_leaf_105_core_clk); slack passes (+10.2 ps at SS func; hold +8.3 ps at FF); lock; design; size; structure; bench; coverage; placement; equiv; gatesim; rtl; mutants; electrical; parasitics; corners; crossings; power and grid pass,10.2,,8.3,,,
+drc-probe-1,probe: the router's own check (drt::check_drc) on the whole-7 final database in the window 195 to 215 by 95 to 115 um with every net regular (49 markers: 13 corner spacing; 27 end-of-line keep-out; 6 end-of-line spacing; 3 metal spacing; 25 between a trunk net and a signal net; 24 naming one signal net); the same check over the whole die stopped at 31 GB,,,,,,
+reroute-1,reroute stage (make reroute) on the eco3-2 database with no net held (500 violations after the first pass; 499; 499; 8; 0 after five passes; 32 min 43 s of routing; 47.8 GB peak; rules report 14 trunk segments below M6 on 7 nets; 0 reserved-track shapes; 0 unpadded cells),,,,,0,
+eco4-2,threshold swap stage (make eco4) on the reroute-1 database against the margin constraints (144 logic cells to SLVT in three rounds; 1 refused for hold; setup -22.6 ps on 130 endpoints to +0.1 ps; hold 8.8 ps; fresh session agrees; 377 s),,,8.8,,,
+drc-probe-2,probe: drt::check_drc on the reroute-1 database in the drc-probe-1 window (24 markers; each names one signal net and each was in drc-probe-1; the 25 between a trunk net and a signal net are gone),,,,,,
+ci-rehearsal-6bcbc8a,.ci/run on a fresh clone of 6bcbc8a with an empty HOME on five cores beside the whole sign-off whole-8 (pass; 17 min 22 s),,,,,,
