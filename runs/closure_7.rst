@@ -88,7 +88,7 @@ two rounds (154, then 3), refused one for hold and undid none. Against the margi
 The fresh session read the same figures. ``final`` and ``gds`` then ran on ``5_eco4.odb``.
 
 The whole sign-off of that database (run ``whole-7``)
----------------------------------------------------
+-----------------------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of ``da8b505`` on cores 0 to 7 from
 20:22 UTC. It was stopped after 52 minutes, once the sign-off command had judged the layout, to
@@ -180,4 +180,67 @@ corrected file the way ``run_stage`` writes it, after the same computation on th
 at the start had reproduced the stamp that make wrote. No command changed, so ``5_reroute.odb``
 is what the committed script gives.
 
-WHOLE8_PLACEHOLDER
+The whole sign-off (run ``whole-8``)
+------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit ``6bcbc8a`` on cores 0 to
+7, with ``build/`` pointing at the build folder of this pass, from 22:00 to 23:39 UTC (5,979 s).
+Every stage kept its database by its input stamp, from ``synth`` to ``gds``.
+
+The sign-off command's verdict is SIGNOFF OPEN: 27 checks pass, and only goals is open, on the
+rate goal's row in ``signoff/pending`` (excerpt ``runs/whole8_signoff.txt``)::
+
+    SIGNOFF OPEN oce (not signed off): 27 passed; open: goals; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+
+- slack: setup +10.08 ps at SS in the functional mode (+248.3 ps at TT, +350.6 ps at FF), hold
+  +6.66 ps at FF in both modes. The threshold swap's own figure was +0.1 ps against the margin
+  constraints, that is about +10.1 ps against the functional ones.
+- drc: 0 judged markers on the 141 windows drawn (55,309 in 16 rules that stock blocks break too
+  are not judged); lvs: 0 shorts, 0 opens; routing: 0 violations.
+- clocks: 16 of 16 items, clock slew 57.1 ps at worst, port skew 14.5 ps on ``core_clk`` at SS.
+- The RTL comparison passes with 418 of 57,085 compare points resting on 64 random runs of 20,000
+  cycles (912 in release 1.1), and 18,086 of 18,504 registers' next states proved.
+- ir: 2.67% on VDD and 2.36% on VSS; power 74.5 mW at TT (60.7 mW in the macros).
+
+``--record`` wrote 18 figures into ``runs/signoff.csv``. Against release 1.1, setup slack
+(+5.65 to +10.08 ps), hold slack (+7.03 to +6.66 ps), cell area (21,660 to 21,658.4 um2), power
+(74.58 to 74.54 mW) and wire length (1,222,670 to 1,223,260 um) changed.
+
+``make signoff`` then ran the project's own checks and the views, and ended with
+``signoff: failed: rules-report clock-tree`` and exit status 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - SLVT share
+     - pass, 17.00% against 35% (16.89% in release 1.1)
+   * - Utilization at the floorplan
+     - pass, 50.99% against 52%
+   * - Reset X simulation
+     - pass
+   * - Rules report
+     - fail: 14 trunk segments below M6 on 7 nets, 0 reserved-track shapes, 0 unpadded cells
+   * - Scan shift on the final netlist
+     - pass, 0 of 8 chains fail, 4,865 cycles
+   * - Clock tree, SS
+     - fail: insertion 380.3 ps against 350 ps, skew 65.7 ps
+   * - Clock tree, FF and TT
+     - pass: 269.6 and 306.1 ps, skew 51.5 and 55.1 ps
+   * - Views
+     - pass: every view built, 0 M7 pin shapes and 1,241 obstructions between the 1,241 reserved
+       tracks; models within 37.7, 27.4 and 22.5 ps of the block at SS, TT and FF
+       (``runs/whole8_views.txt``)
+
+What stays open
+---------------
+
+- The rate goal, as before (62.48 against 48).
+- Clock insertion at SS, 380.3 ps against 350 ps.
+- The rules report's trunk count, 14 on 7 nets. A next attempt is not tried: take the wires off
+  the signal nets that the router's own check finds beside a trunk wire, before the reroute,
+  so that the router meets no violation on a trunk net.
+- The 24 markers of the router's own check in the probe window that name one signal net each
+  were not looked into; the sign-off command's layout checks pass on the windows they draw.

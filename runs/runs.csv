@@ -98,3 +98,4 @@ reroute-1,reroute stage (make reroute) on the eco3-2 database with no net held (
 eco4-2,threshold swap stage (make eco4) on the reroute-1 database against the margin constraints (144 logic cells to SLVT in three rounds; 1 refused for hold; setup -22.6 ps on 130 endpoints to +0.1 ps; hold 8.8 ps; fresh session agrees; 377 s),,,8.8,,,
 drc-probe-2,probe: drt::check_drc on the reroute-1 database in the drc-probe-1 window (24 markers; each names one signal net and each was in drc-probe-1; the 25 between a trunk net and a signal net are gone),,,,,,
 ci-rehearsal-6bcbc8a,.ci/run on a fresh clone of 6bcbc8a with an empty HOME on five cores beside the whole sign-off whole-8 (pass; 17 min 22 s),,,,,,
+whole-8,make signoff SIGNOFF_ARGS=--record in a fresh clone of 6bcbc8a on cores 0 to 7 (SIGNOFF OPEN: 27 pass; goals open on the rate goal; drc 0 judged markers; lvs 0 shorts; setup +10.08 ps at SS func; hold +6.66 ps at FF; then own checks: rules-report fails 14/0/0; clock-tree fails 380.3 ps at SS; SLVT share; utilization; reset X; scan shift and views pass; 5979 s),10.1,,6.7,,0,21658.4
