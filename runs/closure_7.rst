@@ -241,6 +241,10 @@ What stays open
 - Clock insertion at SS, 380.3 ps against 350 ps.
 - The rules report's trunk count, 14 on 7 nets. A next attempt is not tried: take the wires off
   the signal nets that the router's own check finds beside a trunk wire, before the reroute,
-  so that the router meets no violation on a trunk net.
+  so that the router meets no violation on a trunk net. Its size is known: the router's check
+  of the reroute stage's input in 48 windows of 40 by 40 um (run ``drc-probe-3``, about 10 GB a
+  session where the check of the whole die in one go passed 31 GB) found 2,693 markers, 766 of
+  them naming a clock net and another net, with 395 signal nets among those. That is the size
+  of an ECO round's rerouting (240 to 861 nets in closure pass 6).
 - The 24 markers of the router's own check in the probe window that name one signal net each
   were not looked into; the sign-off command's layout checks pass on the windows they draw.
