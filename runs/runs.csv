@@ -101,3 +101,4 @@ ci-rehearsal-6bcbc8a,.ci/run on a fresh clone of 6bcbc8a with an empty HOME on f
 whole-8,make signoff SIGNOFF_ARGS=--record in a fresh clone of 6bcbc8a on cores 0 to 7 (SIGNOFF OPEN: 27 pass; goals open on the rate goal; drc 0 judged markers; lvs 0 shorts; setup +10.08 ps at SS func; hold +6.66 ps at FF; then own checks: rules-report fails 14/0/0; clock-tree fails 380.3 ps at SS; SLVT share; utilization; reset X; scan shift and views pass; 5979 s),10.1,,6.7,,0,21658.4
 drc-probe-3,probe: drt::check_drc over the whole eco3-2 database (the input of reroute-1) in 48 windows of 40 by 40 um in two sessions of about 10 GB (2693 markers; 766 name a clock net and another net; 395 signal nets among those),,,,,,
 release-1.2-bars,signoff run signoff/oce.toml --release -j 6 in a fresh clone of 6c01eb2 on cores 8 to 14 (SIGNOFF FAIL on the rate goal alone; 28 pass; record 20 of 20; 4923 s),10.1,,6.7,,0,
+ci-rehearsal-f7fd3d9,.ci/run on a fresh clone of the tag v1.2 (f7fd3d9) with an empty HOME on five cores (pass; 19 min 23 s),,,,,,
