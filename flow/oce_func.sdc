@@ -63,9 +63,9 @@ set_output_delay {*}$fabric -max 625 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # Resets
-# Both reset pins are asynchronous and reach only their two-flop synchronizers, so they are bounded
-# to one period of their own clock and need no hold check. The zero input delay only gives the
-# bound a start.
+# Both reset pins are asynchronous and reach only two-flop synchronizers, so they are bounded to one
+# core_clk period and need no hold check. The zero input delay only gives the bound a start.
+# core_rst_n reaches the core's synchronizer and one in the AHB-Lite slave, in the fabric domain.
 set_input_delay 0 {*}$core [get_ports core_rst_n]
 set_input_delay 0 {*}$fabric [get_ports fabric_rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]

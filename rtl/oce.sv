@@ -186,6 +186,7 @@ module oce #(
   oce_ahb u_ahb (
       .clock        (fabric_clk),
       .reset        (fabric_reset),
+      .core_rst_n   (core_rst_n),
       .ahb_hsel     (ahb_hsel),
       .ahb_haddr    (ahb_haddr),
       .ahb_htrans   (ahb_htrans),

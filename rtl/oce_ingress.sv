@@ -297,12 +297,14 @@ module oce_ingress #(
 
   // Insert slots and ready
 
+  // A dropped insert leaves the port register in the same cycle as a record may leave for the
+  // insert unit, so the two are counted apart.
   logic [1:0] insert_slots;
   logic [1:0] insert_slots_next;
-  logic       insert_leaves;
+  logic       insert_dropped;
 
-  assign insert_leaves = record_pop | (port_insert_valid & (insert_drop_op | insert_drop_window));
-  assign insert_slots_next = insert_slots + 2'(insert_taken) - 2'(insert_leaves);
+  assign insert_dropped = port_insert_valid & (insert_drop_op | insert_drop_window);
+  assign insert_slots_next = insert_slots + 2'(insert_taken) - 2'(record_pop) - 2'(insert_dropped);
 
   always_ff @(posedge clock) begin
     if (reset) begin

@@ -49,12 +49,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# reset pins, each into its own two-flop synchronizer
+# reset pins into two-flop synchronizers: each in its own domain, and core_rst_n also in the AHB-Lite slave
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, synchronized in their own domains"
+reason = "asynchronous reset pins, synchronized in their own domains; core_rst_n also in the fabric domain, for the AHB-Lite slave"
 
 # register crossing: four-phase request and acknowledge levels, and the core's reset level
 [[crossing]]
