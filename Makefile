@@ -152,6 +152,36 @@ mutants:
 model-test:
 	python3 model/test_model.py
 
+# Workload run at four or five walkers (make rate-w5)
+# The bench may not override the design's parameters, so the top is compiled from a copy whose
+# default WALKERS is changed. Options and run arguments are the sign-off bench's for that run,
+# with the clock gate model of the netlist simulations.
+RATE_SEED ?= 1
+RATE_BENCH := tb/oce_model_pkg.sv tb/oce_tb.sv
+
+.PHONY: rate-w4 rate-w5
+rate-w4 rate-w5: rate-w%:
+	@mkdir -p build/rate-w$*
+	@sed "s/parameter int WALKERS = 4$$/parameter int WALKERS = $*/" rtl/oce.sv > build/rate-w$*/oce.sv
+	@grep -q "parameter int WALKERS = $*$$" build/rate-w$*/oce.sv || { echo "$@: WALKERS not set in the top"; exit 1; }
+	@echo "$@: building, log in build/rate-w$*/build.log"
+	@verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir build/rate-w$*/obj --cc --main --exe \
+	  --prefix Vbench --top-module oce_tb -o bench --x-initial unique --x-assign unique -Itb -Irtl \
+	  sram/*.sv checks/scan_shift_icg.v $(filter-out rtl/oce.sv,$(RTL)) build/rate-w$*/oce.sv $(RATE_BENCH) \
+	  > build/rate-w$*/build.log 2>&1 \
+	  && $(MAKE) -s -C build/rate-w$*/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> build/rate-w$*/build.log 2>&1 \
+	  || { tail -30 build/rate-w$*/build.log; echo "$@: build failed"; exit 1; }
+	@log=build/rate-w$*/run.log; \
+	timeout 300 build/rate-w$*/obj/bench +verilator+seed+1 +test=workload +seed=$(RATE_SEED) +period_ns=1.25 \
+	  > $$log 2>&1; status=$$?; \
+	grep -E "^(workload|FIGURE|BENCH)" $$log; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1)" != "BENCH PASS" ] \
+	  || grep -Eq "BENCH FAIL|%Error|Assertion failed" $$log; then \
+	  tail -20 $$log; echo "$@: workload run failed (exit $$status), log in $$log"; exit 1; fi; \
+	grep -q "^FIGURE walker_cycles_per_query " $$log || { echo "$@: no walker_cycles_per_query figure"; exit 1; }; \
+	grep -q ", $* walkers$$" $$log || { echo "$@: the design does not report $* walkers"; exit 1; }
+
 # Constraints and taps on the globally placed database
 early: ci-flow
 	signoff run signoff/oce.toml --early $(BUILD)/place/3_global.odb -j 8

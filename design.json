@@ -40,6 +40,7 @@
       "+test=origin +seed=6",
       "+test=registers +seed=7",
       "+test=resets +seed=8 +verilator+rand+reset+2",
+      "+test=reset_edges +seed=13",
       "+test=mixed +seed=11",
       "+test=mixed +seed=12",
       "+test=murphi +seed=9"

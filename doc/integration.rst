@@ -94,7 +94,8 @@ The block is closed with these uncertainties, so the SoC's jitter and its skew t
 pin must fit inside them. ``core_clk`` is the clock of the SoC's LPDDR5-6400 controller, and
 ``fabric_clk`` is the SoC's AHB-Lite fabric clock. In functional use the two are asynchronous.
 The SoC need not relate their frequency or phase, because every path between them passes a
-synchronizer and the block bounds those paths to one core period itself.
+synchronizer and the block bounds those paths to one core period itself. ``fabric_clk`` may
+stop while no AHB-Lite transfer is in progress and neither reset is applied.
 
 In scan shift both pins must be driven at 100 MHz from one tester source, in phase. Chain 7 runs
 from core flops into fabric flops, and that step is timed as a synchronous transfer between the
@@ -102,8 +103,9 @@ two trees.
 
 The insertion delay of ``core_clk``, from the pin to the block's registers, is 380.0 ps at the
 slow corner, 305.7 ps at the typical and 269.2 ps at the fast corner on the final database of
-run ``eco4-4`` (run ``whole-10``), with 65.9, 55.3 and 51.7 ps of skew. The earliest sink is an SRAM clock pin, so
-the skew at the slow and fast corners is an estimate. The slow figure misses the
+run ``eco4-4`` (run ``whole-10``), with 65.9, 55.3 and 51.7 ps of skew. The tree drives the SRAM
+clock pins, whose load comes from the typical views, and the earliest sink is one of them, so the
+insertion and skew at the slow and fast corners are estimates. The slow figure misses the
 specification's limit, and the block is not signed off. The specification's limits
 are 350 ps of insertion and 80 ps of skew. The timing models carry the insertion of each corner
 as the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the clock pins, so the SoC's
@@ -112,9 +114,11 @@ clock tree can balance its own flops against the block's registers.
 Resets
 ------
 
-Both resets are active low. They are asserted asynchronously at the pin and released
-synchronously inside the block, each through a two-flop synchronizer in its own domain, so the
-SoC may drive them from any source without a timing relation to either clock.
+Both resets are active low and may fall and rise at any time, with no timing relation to
+either clock, so the SoC may drive them from any source. Inside the block each pin passes through
+two-flop synchronizers and the logic behind them acts synchronously. What each reset does at the
+ports, counted in clock edges after its pin changes, is given in the Argentino-OCE interface
+document (Resets, and AHB-Lite transfers).
 
 .. list-table::
    :header-rows: 1
@@ -125,20 +129,21 @@ SoC may drive them from any source without a timing relation to either clock.
      - What it clears
    * - ``core_rst_n``
      - ``core_clk``
-     - 40 ns with both clocks running (32 core and 16 fabric cycles)
+     - 32 ``core_clk`` and 16 ``fabric_clk`` cycles, with both clocks running (40 ns at the
+       rated clocks)
      - The map, the queues, the walkers, the result stream, every register and counter
    * - ``fabric_rst_n``
      - ``fabric_clk``
-     - 40 ns with both clocks running
+     - as for ``core_rst_n``
      - The AHB-Lite slave and its half of the register crossing
 
-The 40 ns cover the synchronizers of both domains, the clock gates and the round trip of the
-register crossing, so both clocks must run for the whole of a reset. The two resets need no
+The minimum length covers the synchronizers of both domains, the clock gates and the round trip
+of the register crossing, so both clocks must run for the whole of a reset. The two resets need no
 order between them. Either may be applied alone, and both may be applied together. After
 ``core_rst_n`` rises, the block initialises the map in about 140 core cycles and only then raises
-``query_ready`` and ``insert_ready``. The SoC may offer a transfer in the first cycle after a
-reset is released, and the block takes it once the domain behind the port is out of reset. The
-Resets section of the Argentino-OCE interface document gives what each reset does at the ports.
+``query_ready`` and ``insert_ready``. AHB-Lite transfers get ERROR until at most 4 ``core_clk``
+cycles plus 4 ``fabric_clk`` cycles after ``core_rst_n`` rises, and up to the third ``fabric_clk``
+edge after ``fabric_rst_n`` rises.
 
 Port budgets
 ------------

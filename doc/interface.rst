@@ -102,7 +102,8 @@ Ports
 The three streams use valid/ready: a transfer happens on a rising edge of ``core_clk`` at
 which both are high. Once ``query_valid``, ``insert_valid`` or ``result_valid`` is high,
 its data stays constant and valid stays high until the transfer. The block never waits for
-``result_ready`` before raising ``result_valid``. Ready may rise and fall in any cycle.
+``result_ready`` before raising ``result_valid``. ``result_ready`` may rise and fall in any
+cycle.
 
 In functional use ``scan_en`` and ``test_mode`` are held at 0, ``scan_in`` is ignored and
 ``scan_out`` carries no meaning.
@@ -133,6 +134,9 @@ A query whose window offset lies below ``-R`` or above ``262143 + R`` on any axi
 ``OUTSIDE_COUNT``. Every other query is searched, including one that lies just outside the
 window.
 
+The block does not check tags, so queries in flight may share one, and their results then
+cannot be told apart.
+
 Insert
 ~~~~~~
 
@@ -150,8 +154,8 @@ Insert
    * - 19:0
      - ``x``
 
-Every accepted insert has exactly one outcome, and inserts take effect in the order in
-which they were accepted:
+Every accepted insert that a map clear or a core reset does not discard has exactly one
+outcome:
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +179,9 @@ which they were accepted:
      - stored
      - ``POINTS``
 
-The same point inserted twice is stored twice, and both copies can be returned.
+Drops for ``op`` and for the window are counted when the insert is accepted. The other
+outcomes take effect in the order in which the inserts were accepted. The same point
+inserted twice is stored twice, and both copies can be returned.
 
 Capacity
 ~~~~~~~~
@@ -239,25 +245,29 @@ leave in any order, and ``tag`` identifies them.
      - ``z``, ``y``, ``x``
      - The neighbour in map-frame millimetres
 
-``d2`` and the point are 0 on a beat with ``valid`` at 0. The ``d2`` of successive beats
-never decreases. Where several stored points lie at the same squared distance, their order
-is free, and where such a tie straddles the fifth place, which of them are returned is
-free. The distances returned are the same in every case.
+``rank``, ``d2`` and the point are 0 on a beat with ``valid`` at 0. The ``d2`` of
+successive beats never decreases. Where several stored points lie at the same squared
+distance, their order is free, and where such a tie straddles the fifth place, which of them
+are returned is free. The distances returned are the same in every case.
 
 A query sees a map that contains every insert that had completed before the query was
 accepted, and may or may not contain any insert that was accepted before the query's last
 result beat. Inserts that complete during a query can be seen by it in part, since the
 search visits different parts of the map at different times. A stored point is never seen
-with a wrong position.
+with a wrong position. A point that a result has returned is seen by every query accepted
+after that result's last beat, until the next map clear or core reset.
 
 Handshake rules
 ~~~~~~~~~~~~~~~
 
 ``query_ready`` and ``insert_ready`` are low while the core is in reset, while the map is
-being initialised after a core reset, and while a map clear is running. ``insert_ready`` is
-also low while the insert queue (64 entries) is full, and ``query_ready`` while every query
-slot is taken. A result beat that is offered stays offered until it is taken. A
-``result_ready`` that is high for one cycle takes exactly one beat.
+being initialised after a core reset, and while a map clear is running. ``query_ready`` is
+also low while four accepted queries wait, in order, for a walker context or, when outside,
+for the result stream. ``insert_ready`` is also low while three accepted inserts are held in
+front of the insert queue (64 entries), which happens only when the queue is full or was full
+in the cycle before. Neither is low at any other time. A result beat that is offered stays
+offered until it is taken. A ``result_ready`` that is high for one cycle takes exactly one
+beat.
 
 Timing
 ~~~~~~
@@ -270,13 +280,27 @@ after it was accepted.
 A walker holds up to two queries, so queries share walkers when more than ``WALKERS`` are in
 flight. The two queries of a walker take turns at its requests to the banks, one cycle each,
 so that neither is held up while the other waits for a bank that other walkers are scanning.
-The bank of a leaf is ``x[10] + 2*y[10]`` of its window offset. With ``result_ready`` held high
-and no inserts, a query whose search needs only its own leaf, whose bank no other query in
-flight scans, and which finds a free walker context when it is accepted, delivers its last
-beat at most 12 cycles later than it does alone, whatever the other query of its walker
-waits for. The 12 cycles are one turn at each of the eight bank requests of such a search
-(seven node reads and the scan), and four cycles for other walkers' node reads at the same
-bank and for other results ahead of it on the result stream.
+The bank of a leaf is ``x[10] + 2*y[10]`` of its window offset.
+
+With ``result_ready`` held high and no inserts, a query whose search needs only its own leaf,
+whose bank no other query in flight scans, and which finds a free walker context when it is
+accepted, delivers its last beat at most 12 cycles later than it does alone, whatever the
+other query of its walker waits for, plus:
+
+- one cycle for each beat of another result that leaves ahead of it on the result stream;
+- one cycle for each node word that another query reads from its leaf's bank while its scan
+  returns, since node words go ahead of score beats on a bank's return path (Argentino-OCE
+  plan, Banks and distance units);
+- one cycle for each score beat that its walker takes for the other query while its scan
+  returns, since a walker takes one score beat a cycle;
+- two cycles for each node word that another walker reads from a bank in a cycle in which
+  this query asks that bank for one;
+- one cycle for each earlier query that still waits for a walker context when it is accepted.
+
+The 12 cycles cover a turn at each of the ten steps that the two queries of a walker share
+(the root step, seven node reads, the scan request and the stack check), one cycle of wait
+for a walker, which offers a free context only in alternate cycles while its other context
+is busy, and one cycle of margin.
 
 The sustained rate with a lidar scene is at least one query per 48 walker-cycles (cycles
 times ``WALKERS`` divided by queries completed) while one insert is offered every 32 cycles
@@ -338,7 +362,8 @@ not listed read as 0 and ignore writes.
      - ``FREE_BLOCKS``
      - RO
      - 127, 128
-     - [7:0] free node blocks; [15:8] free leaf blocks
+     - [7:0] free node blocks; [15:8] free leaf blocks. Each count falls as its blocks are
+       taken, so a read during an insert can show part of them.
    * - 0x030
      - ``QUERY_COUNT``
      - RO
@@ -380,9 +405,12 @@ not listed read as 0 and ignore writes.
      - 0
      - Queries answered as outside
 
-Counters are 32 bits and wrap. A register write takes effect before the write's OKAY
-response. ``RADIUS`` is read by a query when it starts its search, so a query in flight
-during a write of ``RADIUS`` may use either value.
+Counters are 32 bits and wrap. ``QUERY_COUNT`` counts a query in the cycle after it is
+accepted and ``OUTSIDE_COUNT`` one cycle later, after the outside test, so a read of either
+includes every query accepted before its address phase and may include later ones. A
+register write takes effect before the write's OKAY response. The outside test reads
+``RADIUS`` when the query is accepted and the search when it starts, so a query in flight
+during a write of ``RADIUS`` may use either value for each.
 
 ``INSERT_BUSY`` at 0 means that every insert accepted before the read's address phase has
 completed. A query accepted after such a read is answered from a map that holds all those
@@ -397,22 +425,29 @@ data phase has wait states (``ahb_hreadyout`` low, ``ahb_hresp`` low) until the 
 answered. An OKAY response is one cycle with ``ahb_hreadyout`` high and ``ahb_hresp`` low,
 and read data on ``ahb_hrdata`` in that cycle. An ERROR response is the usual two cycles:
 ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high. A transfer with an ERROR
-response has no effect.
+response has no effect, except a write still waiting for the core when a reset cut it short,
+which may or may not have taken effect.
 
 The response is ERROR for:
 
 - an offset above 0x04C, an unaligned address, or ``ahb_hsize`` other than 2;
 - a write to a read-only register;
 - a write of ``CLEAR`` while ``CLEARING`` is 1 (the whole write has no effect);
-- any access while the core is in reset, from the first address phase after
-  ``core_rst_n`` falls until the core has left reset, and any access still waiting for the
-  core when its reset acts (by the third ``core_clk`` edge after ``core_rst_n`` falls),
-  unless the core had answered it before then, in which case that answer stands;
-- a transfer whose address phase falls while the slave itself is in reset, from
-  ``fabric_rst_n`` low until three ``fabric_clk`` cycles after it rises. The slave records
-  such an address phase and answers it with the usual two-cycle ERROR response in the data
-  phase that follows, even while it is still held in reset. Apart from that response,
-  ``ahb_hreadyout`` is high and ``ahb_hresp`` low while the slave is in reset.
+- a transfer whose address phase falls while the core is in reset: from the first
+  ``fabric_clk`` edge after ``core_rst_n`` falls until at most 4 ``core_clk`` cycles plus 4
+  ``fabric_clk`` cycles after it rises. Transfers after that are handled normally;
+- a transfer still waiting for the core when the core's reset acts (by the third
+  ``core_clk`` edge after ``core_rst_n`` falls), unless the core had answered it before then,
+  in which case that answer stands;
+- a transfer whose address phase falls while the slave itself is in reset: from the first
+  ``fabric_clk`` edge after ``fabric_rst_n`` falls to the third edge after it rises. The
+  fourth edge on is handled normally;
+- a transfer whose data phase is still waiting at the third ``fabric_clk`` edge after
+  ``fabric_rst_n`` falls. The first cycle of its ERROR response follows that edge.
+
+The slave answers every transfer whose address phase it takes, during its reset as well:
+one refused by either reset may have up to two wait states before its ERROR response. Apart from
+those responses, ``ahb_hreadyout`` is high and ``ahb_hresp`` low while the slave is in reset.
 
 IDLE and BUSY transfers get a zero-wait OKAY response.
 
@@ -431,16 +466,20 @@ later writes to them wait for the next clear. The clear then:
 5. makes the copied origin active, clears ``CLEARING`` and raises the ready signals.
 
 A map clear takes about 140 cycles plus the time to drain, which depends on
-``result_ready``. Points stored before a clear are never returned after it.
+``result_ready``. The write that sets ``CLEAR`` is answered once the clear has started,
+without waiting for the drain. Points stored before a clear are never returned after it.
 
 Resets
 ------
 
-Both resets are asserted asynchronously at the pins and released synchronously inside the
-block. Each must be held low for at least 40 ns with both clocks running (32 ``core_clk``
-and 16 ``fabric_clk`` cycles in functional use). That covers the synchronizers of both
-domains, the clock gates and the round trip of the register crossing, so a register
-request or acknowledge from before the reset is gone when it ends.
+Both resets are active low and may fall and rise at any time, with no timing relation to
+either clock. Inside the block each pin passes through two-flop synchronizers and the logic
+behind them acts synchronously, so what each reset does is given below in clock edges after
+its pin changes; a pin that changes within a flop's setup or hold time of an edge counts at
+that edge or the next. Each reset must be held low for at least 32 ``core_clk`` cycles and
+16 ``fabric_clk`` cycles, with both clocks running (40 ns at the rated clocks). That covers
+the synchronizers of both domains, the clock gates and the round trip of the register
+crossing, so a register request or acknowledge from before the reset is gone when it ends.
 
 .. list-table::
    :header-rows: 1
@@ -453,8 +492,8 @@ request or acknowledge from before the reset is gone when it ends.
        registers and counters
      - ``query_ready``, ``insert_ready`` and ``result_valid`` fall within three cycles of
        the pin and stay low; a result beat in progress is lost. The map is initialised in
-       about 140 cycles after the reset ends, then the ready signals rise. AHB accesses
-       during the reset get ERROR; those after it behave normally.
+       about 140 cycles after the reset ends, then the ready signals rise. AHB transfers
+       are answered as given in AHB-Lite transfers.
    * - ``fabric_rst_n`` alone
      - The AHB slave and its half of the crossing
      - The streams carry on. A register write in flight when the reset falls may or may
@@ -463,9 +502,7 @@ request or acknowledge from before the reset is gone when it ends.
      - everything
      - as for ``core_rst_n``, with the AHB rules above
 
-A transfer offered in the first cycle after either reset is released is handled normally
-when the domain behind it is out of reset. The stream ports stay not ready until the map
-is initialised.
+The stream ports stay not ready until the map is initialised.
 
 Test mode
 ---------

@@ -207,6 +207,13 @@ times ``WALKERS`` walker-cycles per query, which is 33 at four walkers, 41 at fi
 six. Six walkers would therefore miss the rate on this scene, and ``WALKERS`` is set at four
 or five (see Size).
 
+The bench's workload run misses the rate at both counts. It gives 62.5 walker-cycles per query
+at four walkers (15.6 cycles per query) and 71.2 at five (14.2 cycles per query, ``make
+rate-w5``). Each bank's distance unit scores one leaf scan, for one context, at a time, and the
+queries of a sweep ask for the same leaves, so a fifth walker only adds two contexts that queue
+for the same four units. Both runs sit well above the distance units' floor, so another limit
+acts as well, and it has not been measured.
+
 Banks and distance units
 ------------------------
 
@@ -383,11 +390,21 @@ while its acknowledge is high. Each side synchronizes the other's level through
 ``oce_sync``. The core side also drives a level ``core_in_reset``, synchronized into the
 fabric domain, so that the slave answers ERROR while the core is in reset.
 
+A reset pin reaches the slave two ``fabric_clk`` edges late, through ``oce_sync``. So that
+a transfer is refused from the first edge after a pin falls, the slave holds every access
+that its decode takes for two wait states before it raises the request. By then the
+synchronized ``fabric_rst_n``, and ``core_rst_n`` through a third ``oce_sync`` in the fabric
+domain, show both pins as they were at the access's address phase. An access found in a
+reset window, or still waiting when the slave's own reset acts, ends with the two-cycle
+ERROR.
+
 Clocks, resets and modes
 ------------------------
 
 Each reset pin is synchronized in its own domain by ``oce_sync`` and then acts
-synchronously, because no ASAP7 scan flop has an asynchronous reset. ``oce_clock_gate`` ORs
+synchronously, because no ASAP7 scan flop has an asynchronous reset. What each reset does
+at the ports, counted in clock edges after its pin changes, is given in the interface
+document (Resets, and AHB-Lite transfers). ``oce_clock_gate`` ORs
 its domain's synchronized reset into the enable, so every gated flop is clocked during
 reset. With ``test_mode`` at 1 the gates are held open and the internal resets follow the
 pins.

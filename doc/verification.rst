@@ -43,16 +43,12 @@ The checks that run all the time are these:
 * Every ERROR response takes exactly its two cycles, in reset as well, so ``ahb_hresp`` is
   never high for one cycle alone. IDLE, BUSY and unselected transfers get zero-wait OKAY
   responses.
-* A transfer whose address phase falls while ``core_rst_n`` is low gets ERROR. So does one
-  whose address phase comes at the third or a later edge of a slave reset, or at one of the
-  first two ``fabric_clk`` edges after it. At the third edge after it either answer is
-  accepted, and an OKAY there or later must have its normal effect.
-* From the fourth ``fabric_clk`` edge of a slave reset to the third edge after it,
-  ``ahb_hreadyout`` is high and ``ahb_hresp`` low. The only exception is the two-cycle ERROR
-  to a transfer whose address phase came while ``fabric_rst_n`` was low or at one of the
-  first three edges after it rose (or the second cycle of an ERROR that began earlier). The first three edges of the reset are left to the slave's reset
-  synchronizer, so a transfer still in flight when the reset falls must be answered OKAY if
-  its data phase runs past them.
+* A transfer whose address phase falls at a ``fabric_clk`` edge with ``core_rst_n`` or
+  ``fabric_rst_n`` low, or at one of the first three edges after ``fabric_rst_n`` rises, gets
+  ERROR after at most two wait states. The model applies the effect of every OKAY.
+* A transfer offered before a slave reset and still waiting at the third ``fabric_clk`` edge
+  after ``fabric_rst_n`` falls shows the first cycle of its ERROR response in the cycle after
+  that edge.
 * A transfer still in its wait states when ``core_rst_n`` falls must end in ERROR, unless the
   core answered it before its own reset acted. The pin itself cannot be the boundary,
   because an answer that is already crossing into the fabric domain cannot be recalled. We
@@ -107,7 +103,9 @@ are numbered as in the design review.
        Last, two queries to a walker. ``WALKERS`` busy queries, each scanning four full leaves
        of bank 0, are followed by ``WALKERS`` more, which take the walkers' second contexts.
        Three of these need only their own one-point leaves, one in each other bank, and each
-       must end at most 12 cycles later than it did alone, the interface document's bound. A
+       must end at most 12 cycles later than it did alone. That is stricter than the
+       interface document's bound, which adds cycles for results and node reads of other
+       queries ahead of it. A
        query alone before each round moves the walker choice on by one, so in ``4 * WALKERS``
        rounds every walker holds a lone query beside a busy one, at four delays between the
        two groups.
@@ -126,8 +124,12 @@ are numbered as in the design review.
        node is stored. Scattered points until the node blocks run out. An insert queue kept
        full, where ``insert_ready`` must not fall before 64 inserts are waiting and nothing is
        lost. Then groups of back-to-back inserts into an empty root octant, with paths that
-       part at every level, duplicates, and queries among them. Last, 48 queries inside one
-       level-7 node whose eight leaves are full.
+       part at every level, duplicates, and queries among them. Then 48 queries inside one
+       level-7 node whose eight leaves are full. Last, after a core reset, two pairs of inserts
+       are taken in consecutive cycles, each a stored insert followed by one with ``op`` 1. With
+       the queue empty, 60 inserts offered back to back must then be taken in 60 cycles, and
+       again after a map clear. The same is repeated with the second insert of each pair
+       outside the window. ``+test=insert_rate`` runs this part alone.
      - 2, 7
    * - ``+test=faces +seed=5``
      - Inserts and queries 1 mm inside and outside each face of the window with a non-zero
@@ -160,18 +162,28 @@ are numbered as in the design review.
        the result is due as soon as ``result_ready`` is high. It shows the result stream
        moving during a slave reset, but not the walkers, because the interface document gives
        no latency under traffic. Results of queries accepted around the reset are checked
-       after it like any others. Next, a read and
-       a write of ``RADIUS`` are offered at each of the first four ``fabric_clk`` edges after a
-       slave reset, one per reset. The first two edges must give ERROR with no effect, the
-       third may give either, and the fourth must give OKAY with the right data. A write and a
-       read offered back to back inside a slave reset must both be refused before it ends.
-       Then a core reset and a slave reset are started in each ``core_clk`` cycle of a register
-       transfer (24 steps each, read and write alternating). A write in flight lands once or
-       not at all after a slave reset, nothing written survives a core reset, and a read across
-       a core reset returns the value from before it or ERROR. The core sweep must include an
-       access refused while it waited and one answered before the reset, so that it spans the
-       transfer. No reset pin moves on a ``fabric_clk`` edge.
+       after it like any others. Then a core reset and a slave reset are started in each
+       ``core_clk`` cycle of a register transfer (24 steps each, read and write alternating). A
+       write in flight lands once or not at all after a slave reset, nothing written survives a
+       core reset, and a read across a core reset returns the value from before it or ERROR.
+       The core sweep must include an access refused while it waited and one answered before
+       the reset, so that it spans the transfer. No reset pin moves on a ``fabric_clk`` edge.
      - 5, 8, 14, 15
+   * - ``+test=reset_edges +seed=13``
+     - One read or write of ``RADIUS`` per reset of the minimum length, with its address phase
+       at a chosen ``fabric_clk`` edge and the pins moving 0.2 ns after an edge. For the slave
+       reset the edges are the first five after the fall, the last two low edges, the first
+       five after the rise and two before the fall. For the core reset alone and for both pins
+       together they are the first five after the fall, the last two low edges, the first
+       eight after the rise and one before the fall. Each answer is held to the windows above,
+       and an access from 4 ``core_clk`` and 4 ``fabric_clk`` cycles after ``core_rst_n`` rises
+       must be handled normally. ``RADIUS`` is read after each reset. A refused write must
+       have left it unchanged and an answered one must have landed, while a write still
+       waiting at the fall may have done either. After a core reset the reset value is
+       expected. A write and a read offered back to back inside a slave reset must both be
+       refused before it ends. ``+test=slave_edges`` and ``+test=core_edges`` run the two
+       halves alone.
+     - 5, 15
    * - ``+test=murphi +seed=9``
      - The counterexamples of the insert protocol model checking, as sequences at the
        ports: an append followed back to back by an insert into the neighbouring leaf, three
@@ -263,12 +275,14 @@ in its time.
 What the bench leaves out
 -------------------------
 
-The bench builds the top as frozen, with four walkers, and no run uses another value of
+The bench builds the top as frozen, with four walkers. Only the workload run is also built at
+five walkers, by ``make rate-w5`` from a copy of the top with that default. It passes its own
+checks there and gives 71.2 walker-cycles per query, against 62.5 at four, so the rate goal is
+missed at both counts (Argentino-OCE plan, Context count). No other run uses another value of
 ``WALKERS``. In a trial copy with six walkers the latency run failed, since a query that shared
-its walker took 46 cycles against 33 alone, over the 12-cycle allowance, and the workload gave
+its walker took 46 cycles against 33 alone, over the run's 12-cycle check, and the workload gave
 82.3 walker-cycles per query (Sustained query rate: three attempts, Other findings). The other
-values of the parameter's range are therefore untested and are not known to meet the
-specification.
+runs at five walkers, and every run at other values of the parameter, are therefore untested.
 
 Checks of the layout
 --------------------

@@ -115,3 +115,6 @@ whole-10,make signoff SIGNOFF_ARGS="--record -j 6" in a fresh clone of 7d94ae7 o
 mend-diff-1,probe: 5_reroute.odb and the mend-2 database written as DEF and compared net by net with the reroute's input (10 nets changed against the reroute: _098705_; net12949; the 7 copied trunk nets and clknet_0_core_clk; the 3 copied leaf nets equal their wiring on 5_eco3.odb; the other 4 copied nets and clknet_0_core_clk have new pin connections within their pin-access boxes),,,,,,
 ci-rehearsal-f1561de,.ci/run on a fresh clone of f1561de with an empty HOME on five cores (pass; 18 min 6 s),,,,,,
 ci-rehearsal-3264d67,.ci/run on a fresh clone of 3264d67 with an empty HOME on five cores (pass; 17 min 16 s),,,,,,
+fn-old-1,signoff run --only lock;design;bench with the bench of this change on the RTL of 9ccffd9 (before the mend); bench 13 of 16: capacity (60 inserts took 178 cycles after dropped pairs); reset_edges (OKAY with hrdata 0 at fabric edge 1 of a slave reset); resets (a cut-short write ended OKAY),,,,,,
+fn-1,signoff run --only lock;design;bench;coverage;mutants on the RTL of 2ec8c42 with the new bench; bench 16 of 16; coverage 100% lines 98.5% branches; mutants 28 of 30 and 17 of 20 (the same five survivors as whole-10); 9 min 40 s on seven cores,,,,,,
+rate-w5-1,make rate-w5 on the RTL of 2ec8c42: workload run at five walkers; BENCH PASS; 71.20 walker-cycles per query (62.48 at four); 0 of 970 inserts waited,,,,,,

@@ -22,6 +22,7 @@ module oce_tb;
   localparam logic [11:0] REG_LAST = 12'h04C;
 
   localparam real RESET_MINIMUM_NS = 40.0;
+  localparam int RESET_EDGES = 16;
   localparam int BACKPRESSURE_RESULTS = 8;
   localparam real FABRIC_PERIOD_NS = 2.5;
   localparam int LATENCY_BOUND = 44;
@@ -153,6 +154,7 @@ module oce_tb;
   longint cost_queries = 0;
   bit record_inserts = 0;
   longint insert_offer_cycle = 0;
+  longint insert_first_offer = 0;
   longint insert_accept_cycle[$];
   int insert_stalls = 0;
   bit record_latency = 0;
@@ -293,6 +295,8 @@ module oce_tb;
     inserts_accepted++;
     last_handshake_cycle = core_cycle;
     if (record_inserts) begin
+      if (insert_accept_cycle.size() == 0)
+        insert_first_offer = insert_offer_cycle;
       insert_accept_cycle.push_back(core_cycle);
       if (core_cycle > insert_offer_cycle)
         insert_stalls++;
@@ -351,20 +355,17 @@ module oce_tb;
   real core_fall_time = 0.0;
   real fabric_edge_time = 0.0;
   real ahb_longest_access = 0.0;
-  bit ahb_data_fabric_error = 0;
-  bit ahb_data_fabric_recorded = 0;
-  bit ahb_data_fabric_unknown = 0;
+  bit ahb_data_slave_refused = 0;
+  int ahb_data_fabric_edge = 0;
   real ahb_data_address_time = 0.0;
   bit ahb_previous_error_first = 0;
   bit fabric_checks_on = 0;
   int fabric_edges_in_reset = 0;
   int fabric_edges_since_rise = 100;
-  int fabric_edges_since_core_rise = 100;
   bit ahb_done[int];
   bit ahb_error[int];
   logic [31:0] ahb_read_data[int];
   real ahb_address_time[int];
-  int ahb_address_edge[int];
   bit ahb_waited_core_reset[int];
   real ahb_response_time[int];
   bit ahb_taken[int];
@@ -384,10 +385,6 @@ module oce_tb;
       fabric_edges_in_reset = 0;
       fabric_edges_since_rise = fabric_edges_since_rise + 1;
     end
-    if (!core_rst_n)
-      fabric_edges_since_core_rise = 0;
-    else
-      fabric_edges_since_core_rise = fabric_edges_since_core_rise + 1;
 
     if (fabric_checks_on)
       check_ahb_outputs();
@@ -406,15 +403,12 @@ module oce_tb;
       ahb_data_core_waiting = 0;
       ahb_data_disturbed = !core_rst_n || !fabric_rst_n || fabric_edges_since_rise <= 3;
 
-      // the first two edges of a slave reset may still see the old state, the third edge after it may see either
-      ahb_data_fabric_error = (!fabric_rst_n && fabric_edges_in_reset >= 3) ||
-                              (fabric_rst_n && fabric_edges_since_rise <= 2);
-      ahb_data_fabric_recorded = !fabric_rst_n || fabric_edges_since_rise <= 3;
-      ahb_data_fabric_unknown = !fabric_rst_n;
+      // refused from the first edge after fabric_rst_n falls to the third edge after it rises
+      ahb_data_slave_refused = !fabric_rst_n || fabric_edges_since_rise <= 3;
+      ahb_data_fabric_edge = fabric_rst_n ? fabric_edges_since_rise : -fabric_edges_in_reset;
       if (ahb_address_phase.id > 0) begin
         ahb_taken[ahb_address_phase.id] = 1;
         ahb_address_time[ahb_address_phase.id] = $realtime;
-        ahb_address_edge[ahb_address_phase.id] = fabric_rst_n ? fabric_edges_since_rise : -fabric_edges_in_reset;
       end
       ahb_hwdata <= ahb_address_phase.write_data;
 
@@ -449,29 +443,51 @@ module oce_tb;
   always @(negedge fabric_rst_n)
     ahb_data_disturbed = 1;
 
+  function automatic string access_name(bit write);
+    string name;
+    name = write ? "write" : "read";
+    return name;
+  endfunction
+
+  // where the address phase of the data phase in progress fell, for messages
+  function automatic string refused_place();
+    string place;
+    place = "";
+    if (ahb_data_slave_refused && ahb_data_fabric_edge <= 0)
+      place = $sformatf(" at fabric edge %0d of the slave reset", -ahb_data_fabric_edge);
+    else if (ahb_data_slave_refused)
+      place = $sformatf(" at fabric edge %0d after the slave reset", ahb_data_fabric_edge);
+    if (ahb_data_core_reset)
+      place = {place, " with core_rst_n low"};
+    return place;
+  endfunction
+
   // outputs seen at this edge belong to the data phase in progress
   function automatic void check_ahb_outputs();
-    bit slave_in_reset;
-    bit recorded_error;
-    slave_in_reset = (!fabric_rst_n && fabric_edges_in_reset > 3) || (fabric_rst_n && fabric_edges_since_rise <= 3);
-    recorded_error = ahb_data_active && ahb_is_transfer(ahb_data_phase) && ahb_data_fabric_recorded && ahb_hresp === 1'b1;
+    bit transfer;
+    bit waiting;
+    transfer = ahb_data_active && ahb_is_transfer(ahb_data_phase);
+    waiting = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0;
     if ($isunknown({ahb_hreadyout, ahb_hresp}))
       fail("unknown AHB response signals");
     if (ahb_previous_error_first && !(ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1))
       fail("first ERROR cycle not followed by HRESP and HREADYOUT high");
     if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !ahb_previous_error_first)
       fail("ERROR response without its first cycle");
-    if (slave_in_reset && !(ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) && !recorded_error && !ahb_previous_error_first) begin
-      string place;
-      place = $sformatf("fabric edge %0d of the slave reset", fabric_edges_in_reset);
-      if (fabric_rst_n)
-        place = $sformatf("fabric edge %0d after the slave reset", fabric_edges_since_rise);
-      fail($sformatf("ahb_hreadyout %b and ahb_hresp %b at %s, outside an ERROR response to a transfer offered in the reset",
-                     ahb_hreadyout, ahb_hresp, place));
-    end
-    if (ahb_data_active && !ahb_is_transfer(ahb_data_phase) && ahb_hreadyout !== 1'b1)
+    if (ahb_data_active && !transfer && ahb_hreadyout !== 1'b1)
       fail($sformatf("wait state on an IDLE, BUSY or unselected transfer (htrans %0d, hsel %0d)", ahb_data_phase.trans,
                      ahb_data_phase.select));
+
+    // a transfer refused by a reset has at most two wait states before its ERROR
+    if (transfer && waiting && (ahb_data_slave_refused || ahb_data_core_reset) && ahb_data_waits >= 2)
+      fail($sformatf("third wait state on a %s of %h whose address phase came%s; expected its ERROR response after at most two",
+                     access_name(ahb_data_phase.write), ahb_data_phase.address, refused_place()));
+
+    // a transfer still waiting at the third edge of a slave reset gets ERROR starting at that edge
+    if (transfer && !ahb_data_slave_refused && !fabric_rst_n && fabric_edges_in_reset >= 4 && ahb_hresp !== 1'b1)
+      fail($sformatf("ahb_hreadyout %b and ahb_hresp %b at fabric edge %0d of the slave reset for a %s of %h offered before it; expected its ERROR response from edge 3",
+                     ahb_hreadyout, ahb_hresp, fabric_edges_in_reset, access_name(ahb_data_phase.write),
+                     ahb_data_phase.address));
   endfunction
 
   function automatic void ahb_data_done();
@@ -484,19 +500,20 @@ module oce_tb;
         fail("ERROR response to an IDLE, BUSY or unselected transfer");
     end else begin
       if (ahb_data_core_reset && !error)
-        fail($sformatf("OKAY to an access at %h whose address phase came during core reset", ahb_data_phase.address));
+        fail($sformatf("OKAY (ahb_hrdata %h) to a %s of %h whose address phase came%s; expected ERROR", ahb_hrdata,
+                       access_name(ahb_data_phase.write), ahb_data_phase.address, refused_place()));
       // The core may have answered before its reset acted, by the third core_clk edge after the pin, and
       // that answer still has to cross, which takes less than a whole undisturbed access.
       if (ahb_data_core_waiting && !error && $realtime > core_fall_time + 3.0 * core_period + ahb_longest_access)
         fail($sformatf("OKAY at %0.3f ns to a %s of %h (address phase at %0.3f ns) that waited for the core when core_rst_n fell at %0.3f ns, later than the core's last answer (%0.3f ns) plus the longest access (%0.3f ns)",
-                       $realtime, ahb_data_phase.write ? "write" : "read", ahb_data_phase.address,
+                       $realtime, access_name(ahb_data_phase.write), ahb_data_phase.address,
                        ahb_data_address_time, core_fall_time, core_fall_time + 3.0 * core_period, ahb_longest_access));
       if (!error && !ahb_data_disturbed && $realtime - ahb_data_address_time > ahb_longest_access)
         ahb_longest_access = $realtime - ahb_data_address_time;
-      if (ahb_data_fabric_error && !error)
-        fail($sformatf("OKAY to an access at %h whose address phase came during or just after the slave's reset",
-                       ahb_data_phase.address));
-      if (!error && !ahb_data_fabric_unknown && fabric_rst_n)
+      if (ahb_data_slave_refused && !error)
+        fail($sformatf("OKAY (ahb_hrdata %h) to a %s of %h whose address phase came%s; expected ERROR", ahb_hrdata,
+                       access_name(ahb_data_phase.write), ahb_data_phase.address, refused_place()));
+      if (!error)
         register_effect(ahb_data_phase, ahb_hrdata, ahb_data_address_time);
     end
     if (id > 0) begin
@@ -511,7 +528,7 @@ module oce_tb;
 
   function automatic void ahb_check(ahb_request_t request, bit error, logic [31:0] data);
     string access;
-    access = $sformatf("%s of %h (hsize %0d)", request.write ? "write" : "read", request.address, request.size);
+    access = $sformatf("%s of %h (hsize %0d)", access_name(request.write), request.address, request.size);
     case (request.check)
       CHECK_OKAY, CHECK_DATA, CHECK_RANGE: begin
         if (error)
@@ -1333,6 +1350,94 @@ module oce_tb;
     quiesce();
     check_counters();
     test_review();
+    test_insert_rate();
+  endtask
+
+  // An insert dropped for its op or window in the cycle after a stored one must not keep queue space.
+  // After two such pairs, 60 inserts offered back to back into the empty queue are taken in 60 cycles,
+  // and again after a map clear. Both kinds of drop are tried, each after a core reset.
+  task automatic test_insert_rate();
+    string failures;
+    failures = "";
+    for (int variant = 0; variant < 2; variant++) begin
+      string pair_name;
+      pair_name = variant == 0 ? "of op 1" : "outside the window";
+      core_reset(RESET_MINIMUM_NS);
+      wait_ports_open();
+      for (int pair = 0; pair < 2; pair++) begin
+        insert_pair(variant, pair);
+        wait_cycles(40);
+      end
+      quiesce();
+      insert_burst($sformatf("after two pairs with an insert %s", pair_name), failures);
+      quiesce();
+      map_clear(0, 0, 0);
+      insert_burst($sformatf("after two pairs with an insert %s and a map clear", pair_name), failures);
+      quiesce();
+      check_counters();
+    end
+    if (failures != "")
+      fail({"60 inserts offered back to back into an empty insert queue, expected to take 60 cycles, took", failures});
+  endtask
+
+  // a stored insert and, in the next cycle, one dropped for its op (variant 0) or its window
+  task automatic insert_pair(int variant, int pair);
+    int point[3];
+    int accepted;
+    int waited;
+    point = '{30000 + 5000 * pair, 40000, 50000};
+    accepted = inserts_accepted;
+    record_inserts = 1;
+    insert_accept_cycle.delete();
+    traffic.send_insert(point[0], point[1], point[2]);
+    if (variant == 0)
+      traffic.send_insert_at(1, point[0] + 10, point[1], point[2], 0);
+    else
+      traffic.send_insert(point[0] + 262144, point[1], point[2]);
+    waited = 0;
+    while (inserts_accepted < accepted + 2) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 1000)
+        fail("two inserts offered to an empty queue not taken in 1000 cycles");
+    end
+    record_inserts = 0;
+    if (insert_accept_cycle[1] != insert_accept_cycle[0] + 1)
+      fail($sformatf("bench: the inserts of a pair were taken in cycles %0d and %0d, not one after the other",
+                     insert_accept_cycle[0], insert_accept_cycle[1]));
+  endtask
+
+  // 60 points in the eight leaves of one level-7 node, none of them full
+  task automatic insert_burst(string label, inout string failures);
+    int base[3];
+    int accepted;
+    int waited;
+    longint cycles;
+    base = '{36 * 2048, 38 * 2048, 40 * 2048};
+    accepted = inserts_accepted;
+    record_inserts = 1;
+    insert_accept_cycle.delete();
+    for (int i = 0; i < 60; i++) begin
+      int leaf;
+      leaf = i % 8;
+      traffic.send_insert(base[0] + 1024 * (leaf & 1) + 100 + 100 * (i / 8), base[1] + 1024 * ((leaf >> 1) & 1) + 200 +
+                          90 * (i / 8), base[2] + 1024 * (leaf >> 2) + 300 + 80 * (i / 8));
+    end
+    waited = 0;
+    while (inserts_accepted < accepted + 60) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 5000)
+        fail($sformatf("60 inserts offered back to back %s: only %0d taken in 5000 cycles", label,
+                       inserts_accepted - accepted));
+    end
+    record_inserts = 0;
+    cycles = insert_accept_cycle[59] - insert_first_offer + 1;
+    $display("insert rate: 60 inserts offered back to back %s taken in %0d cycles", label, cycles);
+    if (cycles != 60 && failures.len() > 0)
+      failures = {failures, ";"};
+    if (cycles != 60)
+      failures = {failures, $sformatf(" %0d cycles %s", cycles, label)};
   endtask
 
   // window faces, radius limits, partial and empty results, saturated distances
@@ -1777,7 +1882,6 @@ module oce_tb;
     traffic_on = 0;
     quiesce();
     check_counters();
-    test_slave_reset_edges();
     test_reset_sweep();
   endtask
 
@@ -1803,78 +1907,191 @@ module oce_tb;
     ready_mode = 4;
   endtask
 
-  // a transfer at each of the first four fabric edges after a slave reset, then transfers inside one
-  task automatic test_slave_reset_edges();
-    int id;
-    real rise;
-    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
-      for (int access = 0; access < 2; access++) begin
-        bit write;
-        string kind;
-        string answer;
-        logic [31:0] radius;
-        write = access == 1;
-        radius = 32'h0300 + 16 * edge_number + write;
-        traffic.reg_write(REG_RADIUS, radius);
-        ahb_settle();
-        off_fabric_edge();
-        fabric_rst_n = 0;
-        #(RESET_MINIMUM_NS);
-        @(negedge fabric_clk);
-        if (edge_number == 1)
-          id = traffic.ahb_issue(1, TRANS_NONSEQ, write, REG_RADIUS, 3'd2, 32'h0500 + edge_number);
-        @(posedge fabric_clk);
-        #0.2;
-        fabric_rst_n = 1;
-        if (edge_number > 1) begin
-          repeat (edge_number - 2) @(posedge fabric_clk);
-          @(negedge fabric_clk);
-          id = traffic.ahb_issue(1, TRANS_NONSEQ, write, REG_RADIUS, 3'd2, 32'h0500 + edge_number);
-        end
-        ahb_wait(id);
-        if (ahb_address_edge[id] != edge_number)
-          fail($sformatf("bench: transfer meant for edge %0d after the slave reset came at edge %0d", edge_number,
-                         ahb_address_edge[id]));
-        kind = "read";
-        if (write)
-          kind = "write";
-        answer = "OKAY";
-        if (ahb_error[id])
-          answer = "ERROR";
-        $display("resets: %s of RADIUS at fabric edge %0d after the slave reset answered %s", kind, edge_number, answer);
-        if (edge_number <= 2 && !ahb_error[id])
-          fail($sformatf("OKAY to a transfer at fabric edge %0d after the slave reset", edge_number));
-        if (edge_number == 4 && ahb_error[id])
-          fail("ERROR to a transfer at the fourth fabric edge after the slave reset");
-        if (!write && !ahb_error[id] && ahb_read_data[id] !== radius)
-          fail($sformatf("read of RADIUS at fabric edge %0d after the slave reset returns %h, expected %h", edge_number,
-                         ahb_read_data[id], radius));
-
-        // a refused write left no trace, an answered one landed
-        traffic.expect_read(REG_RADIUS, write && !ahb_error[id] ? 32'h0500 + edge_number : radius);
-        ahb_settle();
+  // A read or write of RADIUS whose address phase falls at fabric_clk edge at_edge of a reset of the
+  // minimum length (kind 0 the slave, 1 the core, 2 both). Edge 0 is the last one before the pins fall,
+  // edges 1 to RESET_EDGES find them low and edge RESET_EDGES + j is the j-th after they rise. The pins
+  // move 0.2 ns after an edge, so that the bench and the synchronizers count the same edges.
+  task automatic reset_edge_access(int kind, int at_edge, bit write, logic [31:0] data, output int id,
+                                   output real address_time, output real rise);
+    int first;
+    id = 0;
+    first = at_edge - 1 < -1 ? at_edge - 1 : -1;
+    @(negedge fabric_clk);
+    for (int n = first; ; n++) begin
+      if (n == at_edge - 1)
+        id = traffic.ahb_issue(1, TRANS_NONSEQ, write, REG_RADIUS, 3'd2, data);
+      @(posedge fabric_clk);
+      if (n == at_edge)
+        address_time = $realtime;
+      #0.2;
+      if (n == 0) begin
+        if (kind != 1)
+          fabric_rst_n = 0;
+        if (kind != 0)
+          core_rst_n = 0;
       end
+      if (n == RESET_EDGES) begin
+        rise = $realtime;
+        fabric_rst_n = 1;
+        if (kind != 0) begin
+          core_rst_n = 1;
+          core_released();
+        end
+      end
+      if (n >= RESET_EDGES && n >= at_edge)
+        break;
+      @(negedge fabric_clk);
+    end
+    if (!ahb_taken.exists(id) || ahb_address_time[id] < address_time - 0.01 || ahb_address_time[id] > address_time + 0.01)
+      fail($sformatf("bench: transfer meant for the fabric edge at %0.3f ns was not taken there", address_time));
+  endtask
+
+  function automatic string reset_edge_place(int kind, int at_edge);
+    string reset;
+    reset = kind == 0 ? "slave reset" : kind == 1 ? "core reset" : "reset of both pins";
+    if (at_edge <= 0)
+      return $sformatf("fabric edge %0d before the %s", 1 - at_edge, reset);
+    if (at_edge <= RESET_EDGES)
+      return $sformatf("fabric edge %0d of the %s", at_edge, reset);
+    return $sformatf("fabric edge %0d after the %s", at_edge - RESET_EDGES, reset);
+  endfunction
+
+  // The access is refused from edge 1 to the third edge after the slave reset, and to the last low
+  // edge of a core reset. It is handled normally from the fourth edge after the slave reset, and from
+  // 4 core_clk and 4 fabric_clk cycles after the core reset. Between those, either answer may come.
+  task automatic reset_edge_case(int kind, int at_edge, bit write);
+    int id;
+    int read_id;
+    real address_time;
+    real rise;
+    real settle_ns;
+    bit refused;
+    bit settled;
+    bit cut;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] after;
+    string access;
+    string place;
+    string answer;
+    string verdict;
+    string timing;
+    previous = 32'h0100 + 32'(64 * kind + 2 * (at_edge + 2) + write);
+    data = 32'h0A00 + 32'(64 * kind + 2 * (at_edge + 2) + write);
+    traffic.reg_write(REG_RADIUS, previous);
+    ahb_settle();
+    reset_edge_access(kind, at_edge, write, data, id, address_time, rise);
+    ahb_wait(id);
+
+    // read back once the slave and the core are both handling transfers again
+    settle_ns = kind == 0 ? 0.0 : 4.0 * core_period + 4.0 * FABRIC_PERIOD_NS;
+    while (fabric_edges_since_rise < 3 || $realtime < rise + settle_ns)
+      @(posedge fabric_clk);
+    read_id = traffic.ahb_issue(1, TRANS_NONSEQ, 0, REG_RADIUS, 3'd2, 0);
+    ahb_wait(read_id);
+    after = ahb_read_data[read_id];
+
+    access = access_name(write);
+    place = reset_edge_place(kind, at_edge);
+    verdict = ahb_error[id] ? "ERROR" : "OKAY";
+    answer = verdict;
+    if (!ahb_error[id] && !write)
+      answer = $sformatf("OKAY with %h", ahb_read_data[id]);
+    if (at_edge <= 0)
+      timing = $sformatf("%0.1f ns before the pins fell", rise - RESET_MINIMUM_NS - address_time);
+    else if (at_edge <= RESET_EDGES)
+      timing = $sformatf("%0.1f ns after the pins fell", address_time - rise + RESET_MINIMUM_NS);
+    else
+      timing = $sformatf("%0.1f ns after the pins rose", address_time - rise);
+    $display("reset edges: %s of RADIUS at %s (%s) answered %s, RADIUS then reads %h", access, place, timing, answer,
+             after);
+    if (ahb_error[read_id])
+      fail($sformatf("ERROR to the read of RADIUS after a %s at %s, %0.1f ns after the pins rose; expected OKAY", access,
+                     place, ahb_address_time[read_id] - rise));
+
+    refused = at_edge >= 1 && (at_edge <= RESET_EDGES || (kind != 1 && at_edge <= RESET_EDGES + 3));
+    settled = at_edge > RESET_EDGES && (kind == 1 || at_edge >= RESET_EDGES + 4) && address_time >= rise + settle_ns;
+    cut = at_edge <= 0;
+    if (refused && !ahb_error[id])
+      fail($sformatf("OKAY to a %s of RADIUS at %s; expected ERROR", access, place));
+    if (settled && ahb_error[id])
+      fail($sformatf("ERROR to a %s of RADIUS at %s, %0.1f ns after the pins rose; expected OKAY", access, place,
+                     address_time - rise));
+    if (!write && !ahb_error[id]) begin
+      expected = kind == 0 || cut ? previous : 32'hFFFF;
+      if (ahb_read_data[id] !== expected)
+        fail($sformatf("read of RADIUS at %s returns %h; expected %h", place, ahb_read_data[id], expected));
     end
 
-    // a write and a read back to back inside the reset, both refused before it ends
-    traffic.reg_write(REG_RADIUS, 32'h0444);
-    ahb_settle();
-    off_fabric_edge();
-    fabric_rst_n = 0;
-    rise = $realtime + RESET_MINIMUM_NS;
-    repeat (6) @(posedge fabric_clk);
-    @(negedge fabric_clk);
-    id = traffic.ahb_issue(1, TRANS_NONSEQ, 1, REG_RADIUS, 3'd2, 32'h0555);
-    void'(traffic.ahb_issue(1, TRANS_NONSEQ, 0, REG_RADIUS, 3'd2, 0));
-    #(rise - $realtime);
-    if (!ahb_done.exists(id) || !ahb_done.exists(id + 1))
-      fail("transfers offered during the slave reset not answered before it ends");
-    fabric_rst_n = 1;
-    if (!ahb_error[id] || !ahb_error[id + 1])
-      fail("OKAY to a transfer offered during the slave reset");
-    repeat (4) @(posedge fabric_clk);
-    traffic.expect_read(REG_RADIUS, 32'h0444);
-    ahb_settle();
+    // a refused write has no effect, an answered one lands, and a core reset clears what was there
+    if (kind == 0) begin
+      expected = write && !ahb_error[id] ? data : previous;
+      if (write && cut && ahb_error[id] && after === data)
+        expected = data;
+    end else begin
+      expected = write && !ahb_error[id] && !cut ? data : 32'hFFFF;
+    end
+    if (after !== expected)
+      fail($sformatf("RADIUS reads %h after a %s of %h answered %s at %s; expected %h", after, access, data, verdict,
+                     place, expected));
+    model.radius = int'(after[15:0]);
+    if (kind != 0)
+      wait_ports_open();
+  endtask
+
+  // register accesses at single fabric_clk edges around both ends of each reset
+  task automatic test_reset_edges(bit slave, bit core);
+    int id;
+    int slave_edges[$];
+    int core_edges[$];
+    real rise;
+    start_up(RESET_MINIMUM_NS);
+
+    // the slave reset: the first edges after each pin edge, the last low ones, and two before it
+    if (slave) begin
+      slave_edges = '{1, 2, 3, 4, 5, RESET_EDGES - 1, RESET_EDGES};
+      for (int j = 1; j <= 5; j++)
+        slave_edges.push_back(RESET_EDGES + j);
+      slave_edges.push_back(0);
+      slave_edges.push_back(-1);
+      foreach (slave_edges[i])
+        for (int access = 0; access < 2; access++)
+          reset_edge_case(0, slave_edges[i], access == 1);
+
+      // a write and a read back to back inside the slave reset, both refused before it ends
+      traffic.reg_write(REG_RADIUS, 32'h0444);
+      ahb_settle();
+      off_fabric_edge();
+      fabric_rst_n = 0;
+      rise = $realtime + RESET_MINIMUM_NS;
+      repeat (6) @(posedge fabric_clk);
+      @(negedge fabric_clk);
+      id = traffic.ahb_issue(1, TRANS_NONSEQ, 1, REG_RADIUS, 3'd2, 32'h0555);
+      void'(traffic.ahb_issue(1, TRANS_NONSEQ, 0, REG_RADIUS, 3'd2, 0));
+      #(rise - $realtime);
+      if (!ahb_done.exists(id) || !ahb_done.exists(id + 1))
+        fail("transfers offered during the slave reset not answered before it ends");
+      fabric_rst_n = 1;
+      if (!ahb_error[id] || !ahb_error[id + 1])
+        fail("OKAY to a transfer offered during the slave reset; expected ERROR");
+      repeat (4) @(posedge fabric_clk);
+      traffic.expect_read(REG_RADIUS, 32'h0444);
+      ahb_settle();
+    end
+
+    // the core reset alone and both together, to past the core's 4 + 4 cycles after the rise
+    if (core) begin
+      core_edges = '{1, 2, 3, 4, 5, RESET_EDGES - 1, RESET_EDGES};
+      for (int j = 1; j <= 8; j++)
+        core_edges.push_back(RESET_EDGES + j);
+      core_edges.push_back(0);
+      for (int kind = 1; kind <= 2; kind++)
+        foreach (core_edges[i])
+          for (int access = 0; access < 2; access++)
+            reset_edge_case(kind, core_edges[i], access == 1);
+    end
+    check_counters();
   endtask
 
   // a reset starting in each cycle of a register transfer across the clocks
@@ -1940,7 +2157,7 @@ module oce_tb;
       reg_read(REG_ORIGIN_X, value);
       if (value !== previous && !(write && value === 32'h4_4000 + step))
         fail($sformatf("ORIGIN_X reads %h after a fabric reset %0d core cycles into a %s", value, step,
-                       write ? "write" : "read"));
+                       access_name(write)));
       model.shadow_x = int'(value);
       repeat (60) @(posedge fabric_clk);
       traffic.expect_read(REG_ORIGIN_X, value);
@@ -2139,6 +2356,13 @@ module oce_tb;
       "origin": test_origin();
       "registers": test_registers();
       "resets": test_resets();
+      "reset_edges": test_reset_edges(1, 1);
+      "slave_edges": test_reset_edges(1, 0);
+      "core_edges": test_reset_edges(0, 1);
+      "insert_rate": begin
+        start_up(50.0);
+        test_insert_rate();
+      end
       "mixed": test_mixed();
       "murphi": test_murphi();
       default: fail($sformatf("unknown test %s", test_name));

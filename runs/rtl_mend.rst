@@ -1,0 +1,85 @@
+RTL mend: reset windows of the AHB-Lite slave and the insert slots
+==================================================================
+
+Two faults of the frozen RTL showed at the ports of the four- and five-walker builds. Both are
+mended in commit ``2ec8c42``, and the bench has a test for each that fails on the RTL before it
+(commit ``9ccffd9``) and passes after. The layout has to be built again from synthesis, so every
+layout figure of closure pass 8 describes the RTL before the mend.
+
+Slave reset windows
+-------------------
+
+Both reset pins pass through two-flop synchronizers, and every use of the resets is synchronous,
+so the slave saw ``fabric_rst_n`` only at the second or third ``fabric_clk`` edge after the pin
+fell. Until then it took address phases and raised its request. When the synchronized reset
+acted, it cleared the request and ``ahb_hrdata`` and ended the data phase with ``ahb_hreadyout``
+high and ``ahb_hresp`` low, an OKAY with read data 0. A read at the first edges of a slave reset
+got OKAY with 0, and a write there was lost or landed.
+
+The slave now holds every access that its decode takes for two wait states before it raises
+the request (``check_first``, ``check_second`` in ``oce_ahb``). By then the synchronized
+``fabric_rst_n``, three history flops behind it, and ``core_rst_n`` through a new synchronizer
+in the fabric domain show both pins as they were at the access's address phase. An access found
+in a reset window, or still waiting when either reset acts, ends with the two-cycle ERROR. The
+reset pins still reach only two-flop synchronizers, so the crossing scheme is unchanged, and
+``core_rst_n`` now reaches two of them (the functional constraints' bound on it is one core
+period).
+
+Insert slots
+------------
+
+``insert_ready`` comes from a count of the inserts held in front of the insert queue. A dropped
+insert (``op`` not 0, or outside the window) leaves the port register in the same cycle in which a
+record may be popped into the queue, but the count fell by one when both left. It then stayed one
+too high until a core reset, and ``insert_ready`` fell early from then on: 60 inserts into an
+empty queue took 89 cycles after one such pair and 178 after two, with or without a map clear.
+The count now subtracts both. The other slot and credit counters (query slots, query queue,
+outstanding queries, the insert queue level, the distance units' beat queues) each take at most
+one decrement per cycle.
+
+Tests
+-----
+
+The bench's scoreboard now takes its reset windows from the interface document (AHB-Lite
+transfers, Resets) rather than from the RTL. A new run ``reset_edges`` puts one read or write of
+``RADIUS`` at each chosen edge of a minimum-length reset (the first five edges after the fall, the
+last two low edges, the first five after the rise, and before the fall) of the slave, of the
+core and of both, and reads ``RADIUS`` back after it. The capacity run ends with the insert-rate
+test: two pairs of a stored insert and a dropped one (``op`` 1, or outside the window), then 60
+inserts back to back into the empty queue, then a map clear and 60 more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Bench items
+     - Failures
+   * - ``fn-old-1``
+     - ``9ccffd9`` (before the mend), this bench
+     - 13 of 16 pass
+     - capacity: "60 inserts offered back to back into an empty insert queue, expected to take 60
+       cycles, took 178 cycles" after each of the four kinds of pair; reset_edges: "OKAY
+       (ahb_hrdata 00000000) to a read of 010 whose address phase came at fabric edge 1 of the
+       slave reset; expected ERROR"; resets: "ahb_hreadyout 1 and ahb_hresp 0 at fabric edge 4 of
+       the slave reset for a write of 014 offered before it; expected its ERROR response from
+       edge 3"
+   * - ``fn-1``
+     - ``2ec8c42``, this bench
+     - 16 of 16 pass
+     - none; figures unchanged (62.48 walker-cycles per query, insert interval 32, latency 44)
+
+Five walkers
+------------
+
+The workload run built at five walkers (``make rate-w5``, run ``rate-w5-1``) passes its own
+checks and gives 71.20 walker-cycles per query, against 62.48 at four: 14.2 cycles per query
+against 15.6, with no insert stalled. The fifth walker adds two contexts that queue for the same
+four distance units. The figure joins the rate goal's pending row.
+
+Not run
+-------
+
+- The layout of the mended RTL: synthesis to the GDS runs again as runs ``mended-synth`` and on,
+  in a clone at ``2ec8c42`` whose stage inputs are those of the commit that records them.
+- The bench at five walkers beyond the workload run.

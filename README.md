@@ -12,10 +12,16 @@ The picture is the final database of closure pass 8 (run `eco4-4` with fill, run
 pass 8: trunk nets put back after the reroute"): the macro row along the north edge, the logic
 band below it, the insert queue macro at the west end.
 
-**Status: not signed off.** The newest whole sign-off is run `whole-10`: `make signoff
-SIGNOFF_ARGS="--record -j 6"` in a fresh clone of commit `7d94ae7` (closure pass 8, not tagged),
-which kept every stage by its input stamps (run record "Closure pass 8: trunk nets put back after
-the reroute"). Release 1.2 (tag `v1.2`) is the final database of closure pass 7.
+**Status: not signed off, and no layout of the present RTL yet.** Commit `2ec8c42` changed the
+RTL: the AHB-Lite slave refuses a transfer from the first `fabric_clk` edge after either reset
+pin falls, and a dropped insert no longer leaves `insert_ready` throttled (run record "RTL mend:
+reset windows of the AHB-Lite slave and the insert slots"). The bench passes on it (run `fn-1`).
+The new RTL is being taken through the whole flow from synthesis (runs `mended-*`; see What is
+open). Every layout figure in this README is of the RTL before that change: the newest whole
+sign-off is run `whole-10`, `make signoff SIGNOFF_ARGS="--record -j 6"` in a fresh clone of
+commit `7d94ae7` (closure pass 8, not tagged), which kept every stage by its input stamps (run
+record "Closure pass 8: trunk nets put back after the reroute"). Release 1.2 (tag `v1.2`) is the
+final database of closure pass 7.
 
 - The sign-off command's verdict is **SIGNOFF OPEN**. 27 checks pass, among them setup (+10.3 ps
   at SS), hold (+7.2 ps at FF), drc, lvs and electrical (excerpt `runs/whole10_signoff.txt`). Only
@@ -47,23 +53,23 @@ Each miss is listed below with its figure, cause and attempts, and in `signoff/p
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Bench runs (RTL) | all pass | 15 of 15 items pass (the resets run now holds a result across the slave reset, so it no longer passes or fails by seed) | run `whole-10`; the CI rehearsal of commit `e2b371d` |
+| Bench runs (RTL) | all pass | 16 of 16 items pass, with the new `reset_edges` run and the insert-rate part of the capacity run; on the RTL before `2ec8c42` those two and the resets run fail | run `fn-1` on the present RTL; run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots" |
 | Query latency, uncontended | 44 cycles | 44 | bench `test=latency`, commit `61d69b0` |
 | Query latency beside a second query in its walker | 12 cycles over alone | 9 cycles over alone | bench `test=latency`, commit `61d69b0` |
-| Walker-cycles per query, sustained | 48 | 62.48 (missed); trials of three attempts: shared leaf scan about 51.9, a context that leaves its scan at the grant 55.8 to 56.3, a deferred refused leaf 62.3 to 62.9 | run `whole-10`; run record "Sustained query rate: three attempts" |
+| Walker-cycles per query, sustained | 48 | 62.48 at four walkers and 71.20 at five (`make rate-w5`), both missed; trials of three attempts: shared leaf scan about 51.9, a context that leaves its scan at the grant 55.8 to 56.3, a deferred refused leaf 62.3 to 62.9 | run `fn-1` (four walkers) and `rate-w5-1`; run record "Sustained query rate: three attempts" |
 | Insert interval, sustained | 32 cycles | 32 | bench `test=workload`, commit `6592c92` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors are argued in the verification plan | run `whole-10` (as runs `whole-8`, `release-1.1`, `release-1`, `mutants-tb2` and the CI rehearsal of `ed37c28`) |
-| Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | run `whole-10` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the five survivors are argued in the verification plan | run `fn-1` on the present RTL (as runs `whole-10`, `whole-8`, `release-1.1`, `release-1`, `mutants-tb2` and the CI rehearsal of `ed37c28`) |
+| Coverage of the RTL | 90% lines and branches | 100% lines, 98.5% branches | run `fn-1` on the present RTL |
 | Synthesized cells | 1.5 times the planned 142,000 (213,000) | 133,298 with 142 mapping buffers (ABC `unbuffer` after sizing; 145,030 with 11,754 buffers in run `synth-3`) | `synth_stat.txt` of run `synth-4` |
 | Die area | 67,213 um2 | 67,212.6 um2 (317.52 x 211.68 um, typed into the floorplan) | run `synth-4`'s floorplan |
 | Utilization at floorplan | 52% | 51.0% (50.99% by the own check; 52.3% in run `synth-3`) | `make check-utilization` on run `synth-4`'s floorplan, in run `whole-10` |
 | RTL comparison | pass | pass on the final netlist (165 of 165 outputs and 18,086 of 18,504 registers' next states proved; 418 of 57,085 compare points rest on 64 random runs of 20,000 cycles, with no difference; 912 in release 1.1, 423 in release 1.0); 12,162 of 16,101 registers differed on `signoff-1` | run `whole-10` on the final database of run `eco4-4` |
 | Scan chains | eight, lengths within one flop | 2,304 or 2,303 flops, reordered by leaf driver at the tree stage; all eight shift correctly on the final netlist (0 of 8 fail, 4,865 cycles) | `make scan-shift` on the final netlist of run `eco4-4`, in run `whole-10` |
-| Setup WNS at SS (func) | 0 | +10.3 ps (pass; +248.3 ps at TT, +350.2 ps at FF); release 1.2: +10.1 ps; release 1.1: +5.7 ps; closure pass 6: -11.3 ps on 15 of 40,667 endpoints; release 1.0: -30.0 ps on 123; -233.5 ps on `signoff-1` | run `whole-10` on the final database of run `eco4-4`; runs `whole-8`, `release-1.1`, `slack-6`, `release-1`, `signoff-1` |
-| Hold WNS (func and shift, SS, TT, FF) | 0 | +7.2 ps, at FF in both modes (pass in both modes at every corner); release 1.2: +6.7 ps; release 1.1: +7.0 ps; release 1.0: -0.4 ps at FF in shift on 1 endpoint; on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS | run `whole-10` on the final database of run `eco4-4`; runs `whole-8`, `release-1.1`, `release-1`, `signoff-1` |
+| Setup WNS at SS (func) | 0 | +10.3 ps (pass; +248.3 ps at TT, +350.2 ps at FF); release 1.2: +10.1 ps; release 1.1: +5.7 ps; closure pass 6: -11.3 ps on 15 of 40,667 endpoints; release 1.0: -30.0 ps on 123; -233.5 ps on `signoff-1`; the figures at SS and FF are estimates (the SRAM timing rests on typical views) | run `whole-10` on the final database of run `eco4-4`; runs `whole-8`, `release-1.1`, `slack-6`, `release-1`, `signoff-1` |
+| Hold WNS (func and shift, SS, TT, FF) | 0 | +7.2 ps, at FF in both modes (pass in both modes at every corner); release 1.2: +6.7 ps; release 1.1: +7.0 ps; release 1.0: -0.4 ps at FF in shift on 1 endpoint; on `signoff-1`: func -99.0 ps, shift -362.8 ps at SS; the figures at SS and FF are estimates (the SRAM timing rests on typical views) | run `whole-10` on the final database of run `eco4-4`; runs `whole-8`, `release-1.1`, `release-1`, `signoff-1` |
 | Mean clock arrival, core and fabric, at SS | balanced for shift | 323.2 and 316.9 ps, estimated wires, 11 chain buffers (run `cts-4`); about 505 and 72 ps on `signoff-1` | runs `cts-4`, `signoff-1` |
-| Insertion delay at SS, FF, TT | 350 ps | 380.0, 269.2, 305.7 ps on the final database, extracted wires (SS missed; FF and TT pass); 380.3, 269.6, 306.1 ps in release 1.2; 378.7, 267.9, 304.5 ps in release 1.1; 486.7, 307.0, 371.3 ps in closure pass 2; 585.1, 397.6, 465.2 ps on `signoff-1` | `make clock-tree` on the final database of run `eco4-4`, in run `whole-10`; runs `whole-8`, `release-1.1`, `signoff-1` |
-| Skew at SS, FF, TT | 80 ps | 65.9, 51.7, 55.3 ps on the final database, extracted wires (pass); 65.7, 51.5, 55.1 ps in release 1.2; 65.2, 52.5, 54.8 ps in release 1.1; 139.1, 100.0, 113.2 ps on `signoff-1` | as above |
+| Insertion delay at SS, FF, TT | 350 ps | 380.0, 269.2, 305.7 ps on the final database, extracted wires (SS missed; FF and TT pass); 380.3, 269.6, 306.1 ps in release 1.2; 378.7, 267.9, 304.5 ps in release 1.1; 486.7, 307.0, 371.3 ps in closure pass 2; 585.1, 397.6, 465.2 ps on `signoff-1`; the figures at SS and FF are estimates (the tree drives the SRAM clock pins, whose load rests on typical views) | `make clock-tree` on the final database of run `eco4-4`, in run `whole-10`; runs `whole-8`, `release-1.1`, `signoff-1` |
+| Skew at SS, FF, TT | 80 ps | 65.9, 51.7, 55.3 ps on the final database, extracted wires (pass); 65.7, 51.5, 55.1 ps in release 1.2; 65.2, 52.5, 54.8 ps in release 1.1; 139.1, 100.0, 113.2 ps on `signoff-1`; the figures at SS and FF are estimates (an SRAM clock pin is one end of each, and the SRAM timing rests on typical views) | as above |
 | Hold buffers after the tree | as few as the skew needs | 1,640 (run `cts-4`, SLVT tree), against 3,680 (`cts-3`), 10,881 (`cts-2`) and 14,454 (`cts-1`) | runs `cts-4`, `cts-3`, `cts-2`, `cts-1` |
 | Global routing overflow | 0 | 0 after the extra iterations, with 50% of M2 and 35% of M3 kept free; setup -24.8 ps after slew and setup repair at global routing | run `grt-6` |
 | SLVT share | 35% | 17.01% of logic cells (the clock cells are SLVT; 17.00% in release 1.2; 16.89% in release 1.1, before the threshold swap) | `make check-slvt-share` on the final database of run `eco4-4`, in run `whole-10` |
@@ -216,21 +222,27 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   windows it reads (for example an end-of-line keep-out between the ends of one net's own 87 nm
   M3 jog); the sign-off command's drc passes on its 141 windows, and the rest of those markers
   were not looked into.
-- The sustained rate is 62.5 walker-cycles per query against 48. Three attempts were tried in
+- The sustained rate is 62.5 walker-cycles per query against 48 at four walkers, and 71.2 at
+  five (`make rate-w5`, the bench's workload run on a copy of the top built with five walkers; it
+  passes its own checks there). Three attempts were tried in
   trial builds (run record "Sustained query rate: three attempts"): the shared leaf scan reaches
   about 51.9 but adds 20,000 to 28,000 cells that do not fit the frozen outline, a context that
   leaves its scan at the grant reaches about 56, and deferring a refused leaf gains nothing. The
   RTL stays as frozen. Each bank's distance unit serves one context at a time, and the queries of
-  a sweep ask for the same leaves.
-- The bench runs only the frozen top with four walkers. In a six-walker trial the latency run
-  failed its bound for two queries in one walker (46 cycles against 33 alone), so the other
-  values of `WALKERS` are untested (Verification plan, What the bench leaves out).
+  a sweep ask for the same leaves, so a fifth walker only adds two contexts that queue for the same
+  four units (14.2 cycles per query against 15.6 at four). Both runs sit well above the distance
+  units' floor (8.23 points per query on the busiest bank), so another limit acts as well, and it
+  has not been measured.
+- The bench runs only the frozen top with four walkers, and the workload run alone at five. In
+  a six-walker trial the latency run failed its check for two queries in one walker (46 cycles
+  against 33 alone), so the other runs at five walkers and every run at other values of `WALKERS`
+  are untested (Verification plan, What the bench leaves out).
 - The resets run's check that a result ends during a slave reset now holds one result across
   the reset, so it shows the result stream moving but not the walkers working (Verification
   plan, Runs).
 - The block is about three times the first estimate of its size. The locked planned size is now
   the first synthesis at four walkers (142,000 cells), and the outline is frozen at 67,213 um2.
-- Five mutants survive (run `whole-10`, the same five as runs `whole-8`, `release-1.1`, `release-1` and the CI rehearsal of `ed37c28`), each
+- Five mutants survive (run `fn-1` on the present RTL, the same five as runs `whole-10`, `whole-8`, `release-1.1`, `release-1` and the CI rehearsal of `ed37c28`), each
   argued in the verification plan (Surviving mutants); none of the arguments is proved by a
   tool.
 - The CI's placement stage skips the timing-driven passes; it judges constraints, legality and
