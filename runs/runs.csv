@@ -118,3 +118,8 @@ ci-rehearsal-3264d67,.ci/run on a fresh clone of 3264d67 with an empty HOME on f
 fn-old-1,signoff run --only lock;design;bench with the bench of this change on the RTL of 9ccffd9 (before the mend); bench 13 of 16: capacity (60 inserts took 178 cycles after dropped pairs); reset_edges (OKAY with hrdata 0 at fabric edge 1 of a slave reset); resets (a cut-short write ended OKAY),,,,,,
 fn-1,signoff run --only lock;design;bench;coverage;mutants on the RTL of 2ec8c42 with the new bench; bench 16 of 16; coverage 100% lines 98.5% branches; mutants 28 of 30 and 17 of 20 (the same five survivors as whole-10); 9 min 40 s on seven cores,,,,,,
 rate-w5-1,make rate-w5 on the RTL of 2ec8c42: workload run at five walkers; BENCH PASS; 71.20 walker-cycles per query (62.48 at four); 0 of 970 inserts waited,,,,,,
+mended-synth,synthesis of the RTL of 2ec8c42 (make synth in a clone; 131094 cells against 133298 on the RTL before; ABC's delay after upsizing 927.1 ps and after downsizing 926.0 ps; 7 min 23 s),,,,,,
+abc-ceiling-1,probe: synthesis of the RTL of 7d94ae7 and of 2ec8c42 with ABC's delay printed after each sizing step (old: 133298 cells as synth-4; 856.6 ps after upsizing and 855.6 after downsizing; new: 927.1 and 926.0; with dnsize -D 850 the new netlist is unchanged; downsizing relaxes every path up to the delay that upsizing leaves),,,,,,
+mended-place,placement of mended-synth (157954 cells; 5211 endpoints failing before repair; 25 min 22 s; against place-4: -30.0 ps and -0.8 ns),-83.2,-124600,12.7,,,
+mended-cts,clock tree of mended-place (mean arrival core 321.9 ps and fabric 354.7 ps at SS estimated after 12 chain buffers; setup -209.8 ps before repair; 1541 hold buffers; 36 min 19 s; against cts-4: -8.1 ps and -26 ps),-99.3,-76915,,,,
+mended-grt,global route of mended-cts (setup -148.4 ps and -253.0 ns after routing; -138.8 and -235.9 ns after slew repair; -18.0 and -1.1 ns after sizing with 2638 VT swaps; -38.2 and -0.955 ns after setup repair; trunk guides below M6 380 to 0; 24 min 19 s; against grt-6: -24.8 ps and -177 ps),-38.2,-955,-10.6,0,,

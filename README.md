@@ -190,17 +190,19 @@ Its record is "Release 1.0: the whole sign-off and the release run".
 
 ## What is open
 
-- No release run has judged closure pass 8; the last one (`release-1.2-bars`) fails on the rate
-  goal, which the release bars do not allow open, and every other check passes. `make signoff`
-  has not run to the end with `build/` empty at one commit: the flow takes about 3.6 hours, the
-  trunk stage, three ECO rounds, the reroute and the mend about 4 more, and the sign-off about 2,
-  more than one working session. Run `clean-1` built synthesis to the trunk stage from an empty
-  folder at commit `7d05d43` (moved to `e2b371d` during global routing; the stage inputs up to
-  the reroute are the same at both) and reproduced each database and input stamp of the build
-  folder of closures 7 and 8 byte for byte; it stopped before the route stage to leave the
-  machine to the sign-off runs. The stages after it ran in closure passes 6 to 8 on those same
-  databases (run records "Closure pass 6: clock trunks routed first and held fixed" to "Closure
-  pass 8: trunk nets put back after the reroute").
+- **The layout of the present RTL.** The RTL of `2ec8c42` is being taken through every stage
+  from synthesis to the GDS in a clone whose stage inputs are those of this commit (runs
+  `mended-*`, run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots").
+  The flow's ECO stages are generic scripts that run again on the new netlist, so none of them
+  is left unused. The new netlist starts worse than the last one: ABC's downsizing relaxes every
+  path up to the delay that its upsizing leaves, 926 ps on the new netlist against 856 ps on the
+  old, so placement ended at -83.2 ps (-30.0 ps before) and global routing at -38.2 ps with
+  -0.96 ns TNS (-24.8 ps and -0.18 ns before). Whether the ECO rounds and the threshold swap
+  close it is not yet known. Then `make signoff SIGNOFF_ARGS=--record` and a release run follow.
+  No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
+  fails on the rate goal alone. The whole flow takes about 8 hours and the sign-off about 2, more
+  than one working session. Run `clean-1` rebuilt synthesis to the trunk stage of the RTL before
+  the mend from an empty folder and reproduced each database byte for byte.
 - Setup meets at SS by 10.3 ps and hold by 7.2 ps (at FF), both thin. The SoC's flat timing,
   with its own wires at the block's pins, can read the block's own paths a few picoseconds
   differently; the integration notes give the margins.
