@@ -126,16 +126,17 @@ Second review
      - A minimum-length core reset ends while the fabric side still holds a request that it
        answered with ERROR, and the core executes it.
      - serious
-     - Each reset's minimum length (40 ns) covers the crossing's round trip in both
-       directions.
+     - Each reset's minimum length (32 ``core_clk`` and 16 ``fabric_clk`` cycles, 40 ns at the
+       rated clocks) covers the crossing's round trip in both directions.
      - ``test=resets`` (reset swept over a register transfer)
    * - 15
      - An AHB write in the first cycle after ``fabric_rst_n`` rises, while the slave is still
        held by its synchronizer, completes with OKAY and is lost.
      - serious
-     - The address phase is captured outside the synchronized reset and answered with
-       ERROR after the reset ends.
-     - ``test=resets`` (access in the first cycle after each reset)
+     - The slave holds each access two wait states until the synchronized reset levels show
+       the pins as they were at its address phase, and answers one that falls in a reset
+       window with ERROR, during the reset as well.
+     - ``test=reset_edges`` (accesses at the first edges after each reset falls and rises)
    * - 16
      - Origin writes during a clear give a mixed origin, and a second clear command is
        undefined.

@@ -123,3 +123,4 @@ abc-ceiling-1,probe: synthesis of the RTL of 7d94ae7 and of 2ec8c42 with ABC's d
 mended-place,placement of mended-synth (157954 cells; 5211 endpoints failing before repair; 25 min 22 s; against place-4: -30.0 ps and -0.8 ns),-83.2,-124600,12.7,,,
 mended-cts,clock tree of mended-place (mean arrival core 321.9 ps and fabric 354.7 ps at SS estimated after 12 chain buffers; setup -209.8 ps before repair; 1541 hold buffers; 36 min 19 s; against cts-4: -8.1 ps and -26 ps),-99.3,-76915,,,,
 mended-grt,global route of mended-cts (setup -148.4 ps and -253.0 ns after routing; -138.8 and -235.9 ns after slew repair; -18.0 and -1.1 ns after sizing with 2638 VT swaps; -38.2 and -0.955 ns after setup repair; trunk guides below M6 380 to 0; 24 min 19 s; against grt-6: -24.8 ps and -177 ps),-38.2,-955,-10.6,0,,
+ci-17,CI rehearsal: .ci/run in a fresh clone of db13b92 with an empty HOME on cores 10 to 14 beside the mended chain (pass; 19 min 14 s),,,,,,
