@@ -77,9 +77,66 @@ checks and gives 71.20 walker-cycles per query, against 62.48 at four: 14.2 cycl
 against 15.6, with no insert stalled. The fifth walker adds two contexts that queue for the same
 four distance units. The figure joins the rate goal's pending row.
 
+Layout of the mended RTL
+------------------------
+
+Every stage runs again from synthesis, in a clone at ``2ec8c42`` whose stage inputs are those of
+the commits that record the runs, at eight threads on eight of the machine's 15 cores. The ECO
+stages are generic scripts, so each of them runs on the new netlist as before.
+
+The new netlist starts worse than the last one. ABC's sizing script upsizes gates on the
+critical path and then downsizes every other gate for area, up to the delay that upsizing left.
+That delay is 926 ps on the new netlist and 856 ps on the old (probe ``abc-ceiling-1``, the same
+script with ABC's timing printed after each step), so every path of the new netlist may be about
+8% slower before placement. A lower delay target for the downsizing (``dnsize -D 850``) left the
+netlist unchanged, since ABC never sets it below the delay it has. Sizing at global routing takes
+back most of the difference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Before the mend
+   * - placement
+     - ``mended-place``
+     - -83.2
+     - -124.6
+     - -30.0 and -0.8 (``place-4``)
+   * - clock tree
+     - ``mended-cts``
+     - -99.3
+     - -76.9
+     - -8.1 and -0.03 (``cts-4``)
+   * - global routing
+     - ``mended-grt``
+     - -38.2
+     - -0.96
+     - -24.8 and -0.18 (``grt-6``)
+   * - detailed routing, extracted
+     - ``mended-route``
+     - -41.8
+     - -5.1
+     - -77.5 and -3.9 (``route-8``)
+
+Global routing has no overflow, and the trunk stage leaves 0 trunk segments below M6 (run
+``mended-trunk``). The route stage, with the trunk wires held fixed, took 22 passes in 1 h 9 min
+and left one violation: an M2 short between ``net15796`` and the held
+``clknet_leaf_92_core_clk`` (run ``mended-route``). The first ECO round read setup -41.8 ps
+(-5.1 ns on 430 endpoints) on its input, against -77.5 ps before the mend (``route-8``).
+
+The first ECO round did not finish (run ``mended-eco-1``). After repair the router stopped twice
+on a pin without an access point (DRT-1231), and the stage removed that net's wiring and routed
+again in the same session, as it is written to. The third attempt grew past the 48 GB of memory
+and the 24 GB swap file, and the kernel killed it after 1 h 27 min. Each attempt keeps the memory
+of the one before. The round runs again with a second swap file of 32 GB (run
+``mended-eco-2``); routing each retry in a session of its own would be the lasting fix.
+
 Not run
 -------
 
-- The layout of the mended RTL: synthesis to the GDS runs again as runs ``mended-synth`` and on,
-  in a clone at ``2ec8c42`` whose stage inputs are those of the commit that records them.
+- The ECO rounds, the reroute, the mend, the threshold swap, the final stage and the GDS of the
+  mended RTL, and so its sign-off, its own checks, its views and a release run.
 - The bench at five walkers beyond the workload run.

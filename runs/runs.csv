@@ -124,3 +124,6 @@ mended-place,placement of mended-synth (157954 cells; 5211 endpoints failing bef
 mended-cts,clock tree of mended-place (mean arrival core 321.9 ps and fabric 354.7 ps at SS estimated after 12 chain buffers; setup -209.8 ps before repair; 1541 hold buffers; 36 min 19 s; against cts-4: -8.1 ps and -26 ps),-99.3,-76915,,,,
 mended-grt,global route of mended-cts (setup -148.4 ps and -253.0 ns after routing; -138.8 and -235.9 ns after slew repair; -18.0 and -1.1 ns after sizing with 2638 VT swaps; -38.2 and -0.955 ns after setup repair; trunk guides below M6 380 to 0; 24 min 19 s; against grt-6: -24.8 ps and -177 ps),-38.2,-955,-10.6,0,,
 ci-17,CI rehearsal: .ci/run in a fresh clone of db13b92 with an empty HOME on cores 10 to 14 beside the mended chain (pass; 19 min 14 s),,,,,,
+mended-trunk,trunk stage on mended-grt (179 trunk nets; 11 trunk segments below M6 after the first session; repair of 6 then 2 nets; 0 after; 27 min 11 s; 37.9 GB peak),,,,,0,
+mended-route,detailed route of mended-trunk with the 179 trunk nets held fixed (22 passes in 1 h 9 min; first pass 22 min 14 s and 40781 violations; 5964; 3960; 139; then 1 for 18 passes: an M2 short between net15796 and the held clknet_leaf_92_core_clk; 47.8 GB peak and 5 GB of swap; 1 h 13 min),,,,,1,
+mended-eco-1,first ECO round on mended-route (setup -41.8 ps and -5.1 ns on 430 endpoints and hold -15.4 ps before repair; 372 cells added and 165 resized; 1143 nets to route again; the router stopped twice on a pin without an access point (DRT-1231: net24601 then _012039_) and the stage routed again in the same session; the third routing attempt was killed by the kernel's out-of-memory killer at 48.5 GB resident with the 24 GB swap full; 1 h 27 min; no database),,,,,,

@@ -129,8 +129,10 @@ the router's per-pass snapshots, since the trunk nets held fixed in them have no
 
 The detailed routing stage peaks at 47.8 GB in its first pass at eight threads (runs `route-2`,
 `route-3` and `route-5`), the whole memory of the 48 GB machine it ran on, and pushed up to 12 GB
-into a 24 GB swap file added by hand in its later passes. A smaller machine needs fewer threads
-or more swap.
+into a 24 GB swap file added by hand in its later passes. An ECO round whose router stops on a
+pin without an access point routes again in the same session, which keeps the memory of each
+attempt: the third attempt of run `mended-eco-1` outgrew the 48 GB and that swap file. A smaller
+machine needs fewer threads or more swap.
 
 ## Release 1.2
 
@@ -197,8 +199,12 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   is left unused. The new netlist starts worse than the last one: ABC's downsizing relaxes every
   path up to the delay that its upsizing leaves, 926 ps on the new netlist against 856 ps on the
   old, so placement ended at -83.2 ps (-30.0 ps before) and global routing at -38.2 ps with
-  -0.96 ns TNS (-24.8 ps and -0.18 ns before). Whether the ECO rounds and the threshold swap
-  close it is not yet known. Then `make signoff SIGNOFF_ARGS=--record` and a release run follow.
+  -0.96 ns TNS (-24.8 ps and -0.18 ns before). Detailed routing left one short beside a held
+  trunk net, and the first ECO round read -41.8 ps (-5.1 ns) on it. That round's router stopped
+  twice on a pin without an access point and routed again in the same session, and the third
+  attempt was killed for memory (run `mended-eco-1`). It runs again with more swap; routing each
+  retry in a session of its own would be the lasting fix. Whether the ECO rounds and the
+  threshold swap close the new netlist is not yet known. Then `make signoff SIGNOFF_ARGS=--record` and a release run follow.
   No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
   fails on the rate goal alone. The whole flow takes about 8 hours and the sign-off about 2, more
   than one working session. Run `clean-1` rebuilt synthesis to the trunk stage of the RTL before
