@@ -275,7 +275,7 @@ in its time.
 What the bench leaves out
 -------------------------
 
-The bench builds the top as frozen, with four walkers. Only the workload run is also built at
+The bench builds the top with its default of four walkers. Only the workload run is also built at
 five walkers, by ``make rate-w5`` from a copy of the top with that default. It passes its own
 checks there and gives 71.2 walker-cycles per query, against 62.5 at four, so the rate goal is
 missed at both counts (Argentino-OCE plan, Context count). No other run uses another value of

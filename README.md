@@ -236,7 +236,7 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   trial builds (run record "Sustained query rate: three attempts"): the shared leaf scan reaches
   about 51.9 but adds 20,000 to 28,000 cells that do not fit the frozen outline, a context that
   leaves its scan at the grant reaches about 56, and deferring a refused leaf gains nothing. The
-  RTL stays as frozen. Each bank's distance unit serves one context at a time, and the queries of
+  attempts are not in the RTL. Each bank's distance unit serves one context at a time, and the queries of
   a sweep ask for the same leaves, so a fifth walker only adds two contexts that queue for the same
   four units (14.2 cycles per query against 15.6 at four). Both runs sit well above the distance
   units' floor (8.23 points per query on the busiest bank), so another limit acts as well, and it
