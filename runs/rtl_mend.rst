@@ -131,8 +131,10 @@ The first ECO round did not finish (run ``mended-eco-1``). After repair the rout
 on a pin without an access point (DRT-1231), and the stage removed that net's wiring and routed
 again in the same session, as it is written to. The third attempt grew past the 48 GB of memory
 and the 24 GB swap file, and the kernel killed it after 1 h 27 min. Each attempt keeps the memory
-of the one before. The round runs again with a second swap file of 32 GB (run
-``mended-eco-2``); routing each retry in a session of its own would be the lasting fix.
+of the one before. The round ran again with swap files of 32 GB and then 40 GB more (run
+``mended-eco-2``). It took the same two retries, and 2 h 14 min in, its third attempt had 4,029
+violations after its first pass and was still routing. Routing each retry in a session of its
+own would be the lasting fix.
 
 Not run
 -------
