@@ -134,7 +134,12 @@ and the 24 GB swap file, and the kernel killed it after 1 h 27 min. Each attempt
 of the one before. The round ran again with swap files of 32 GB and then 40 GB more (run
 ``mended-eco-2``). It took the same two retries, and 2 h 14 min in, its third attempt had 4,029
 violations after its first pass and was still routing. Routing each retry in a session of its
-own would be the lasting fix.
+own would be the lasting fix. The run was stopped by hand at that point, before the end of the
+working session, so the stage has no database and runs again in full.
+
+The newest picture of the mended layout is the placement of run ``mended-place``
+(``runs/mended_place.png``, written by the placement stage's picture step in
+``flow/place.tcl``): the same macro row and logic band as the final layout of closure pass 8.
 
 Not run
 -------

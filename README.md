@@ -203,8 +203,10 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   trunk net, and the first ECO round read -41.8 ps (-5.1 ns) on it. That round's router stopped
   twice on a pin without an access point and routed again in the same session, and the third
   attempt was killed for memory (run `mended-eco-1`). Run again with 96 GB of swap, it took the
-  same two retries and was still routing its third attempt after 2 h 14 min (run
-  `mended-eco-2`). Routing each retry in a session of its own would be the lasting fix. Whether the ECO rounds and the
+  same two retries and was still routing its third attempt after 2 h 14 min, when it was stopped
+  before the end of the working session (run `mended-eco-2`); the round runs again in full. The
+  newest picture of the mended layout is its placement (`runs/mended_place.png`, run
+  `mended-place`). Routing each retry in a session of its own would be the lasting fix. Whether the ECO rounds and the
   threshold swap close the new netlist is not yet known. Then `make signoff SIGNOFF_ARGS=--record` and a release run follow.
   No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
   fails on the rate goal alone. The whole flow takes about 8 hours and the sign-off about 2, more
