@@ -128,3 +128,4 @@ mended-trunk,trunk stage on mended-grt (179 trunk nets; 11 trunk segments below 
 mended-route,detailed route of mended-trunk with the 179 trunk nets held fixed (22 passes in 1 h 9 min; first pass 22 min 14 s and 40781 violations; 5964; 3960; 139; then 1 for 18 passes: an M2 short between net15796 and the held clknet_leaf_92_core_clk; 47.8 GB peak and 5 GB of swap; 1 h 13 min),,,,,1,
 mended-eco-1,first ECO round on mended-route (setup -41.8 ps and -5.1 ns on 430 endpoints and hold -15.4 ps before repair; 372 cells added and 165 resized; 1143 nets to route again; the router stopped twice on a pin without an access point (DRT-1231: net24601 then _012039_) and the stage routed again in the same session; the third routing attempt was killed by the kernel's out-of-memory killer at 48.5 GB resident with the 24 GB swap full; 1 h 27 min; no database),,,,,,
 mended-eco-2,first ECO round on mended-route again with a second swap file (32 GB) and later a third (40 GB): the same two DRT-1231 retries (net24601 at 1557 s; _012039_ at 5265 s); 45 GB of swap in use by the third attempt; 2 h 14 min in its third attempt had 4029 violations after its first pass and was still routing; stopped by hand at 2 h 14 min before the end of the working session; no database,,,,,,
+ci-18,CI rehearsal: .ci/run in a fresh clone of 4c50db1 with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 17 min 12 s),,,,,,
