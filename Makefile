@@ -75,7 +75,8 @@ trunk: grt
 route: trunk
 	$(call run_stage,route,$(ROUTE_INPUTS),$(BUILD)/5_route.odb,MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/route.tcl)
 
-# Setup and hold repair on the routed database, with incremental routing
+# Setup and hold repair on the routed database; every signal net but the held clock trunk is then
+# routed again from its global route (flow/eco.tcl)
 eco: route
 	$(call run_stage,eco,$(ECO_INPUTS),$(BUILD)/5_eco.odb,OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
 

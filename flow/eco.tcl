@@ -280,17 +280,20 @@ global_route -end_incremental -allow_congestion -congestion_report_file $out_dir
 step "$rerouted nets to route again, global routes updated"
 
 # Detailed routing
-# The router's first pass on a routed database reroutes around every change and leaves new
-# violations of its own, even where nothing changed. At this size each pass takes hours, so the
-# stage stops after the first pass, as the route stage does, unless OCE_ECO_ROUTE_END_ITER
-# allows more.
+# Incremental detailed routing on this routed database failed. Its first pass left thousands of
+# violations around the changed nets (1,328 halfway through), and it stopped twice on a pin
+# without an access point (DRT-1231, on nets that repair had not touched). A second routing
+# attempt in the same session kept the first one's memory, and the third outgrew the machine
+# (runs mended-eco-1 and mended-eco-2). The session therefore routes every signal net again from
+# its global route, as the route stage does: the changed nets have new global routes from the
+# incremental global route above, the others keep theirs, and only the held clock trunk keeps its
+# wires. The route stage routed this way in 1 h 13 min with one violation left.
 set end_iter 0
 if {[info exists ::env(OCE_ECO_ROUTE_END_ITER)]} {
   set end_iter $::env(OCE_ECO_ROUTE_END_ITER)
 }
-# The clock trunk nets keep their wires: the router ripped up and routed trunk nets again where
-# they met changed nets, so those with a wire are held fixed as special wires while it runs
-# (flow/trunk_hold.tcl), as in the route stage. A trunk net that lost its wire here is routed.
+# The clock trunk nets keep their wires: they are held fixed as special wires while the router
+# runs (flow/trunk_hold.tcl), as in the route stage. A trunk net that lost its wire here is routed.
 source flow/trunk_hold.tcl
 set held {}
 foreach net [trunk_nets] {
@@ -299,60 +302,26 @@ foreach net [trunk_nets] {
   }
 }
 step "[llength $held] trunk nets held fixed"
-# The router can stop on a pin without an access point (DRT-1231), also on nets that repair did
-# not touch. Those nets lose their wires too and the router runs again.
-set route_log $out_dir/${out_tag}_route.log
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -file $route_log [list detailed_route -output_drc $out_dir/${out_tag}_drc.rpt -droute_end_iter $end_iter -verbose 1]
-  } message]
-  if {!$failed} break
-  if {![regexp {DRT-1231|DRT-0206} $message] || $attempt == 3} {
-    error $message
+set cleared 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
   }
-  set log [open $route_log]
-  set text [read $log]
-  close $log
-  set blocked {}
-  # A net that the router finds open after routing (DRT-0206) is routed anew as well.
-  foreach {line name} [regexp -all -inline {checkConnectivity break, net (\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "DRT-0206 names net $name, which is not in the database"
-    }
-    if {$net ni $blocked} {
-      lappend blocked $net
-    }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    lappend unguided [$net getName]
   }
-  foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set slash [string last / $pin]
-    set owner [string range $pin 0 [expr {$slash - 1}]]
-    set term [string range $pin [expr {$slash + 1}] end]
-    if {$owner eq "PIN"} {
-      set object [$block findBTerm $term]
-    } else {
-      set inst [$block findInst $owner]
-      set object [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $term]}]
-    }
-    if {$object eq "NULL" || [$object getNet] eq "NULL"} {
-      error "DRT-1231 names $pin, which has no net in the database"
-    }
-    set net [$object getNet]
-    if {$net ni $blocked} {
-      lappend blocked $net
-    }
-  }
-  if {![llength $blocked]} {
-    error "DRT-1231 or DRT-0206 without a pin or net name in $route_log"
-  }
-  foreach net $blocked {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  step "DRT-1231 or DRT-0206 on [llength $blocked] nets ([join [lmap net $blocked {$net getName}] {, }]), routing again"
 }
+# A net without a global route can't be routed from one
+if {[llength $unguided]} {
+  error "[llength $unguided] nets with pins to join have no global route: [lrange $unguided 0 9]"
+}
+step "wires of $cleared signal nets removed, every net to join has a global route"
+set route_log $out_dir/${out_tag}_route.log
+tee -file $route_log [list detailed_route -output_drc $out_dir/${out_tag}_drc.rpt -droute_end_iter $end_iter -verbose 1]
 foreach record $held {
   release_net $record
 }
@@ -384,7 +353,7 @@ puts $summary [format "%-26s %12d %12d" "router violations" $violations_before $
 puts $summary [format "%-26s %12s %12d" "cells added" "" $added]
 puts $summary [format "%-26s %12s %12d" "cells resized" "" $resized]
 puts $summary [format "%-26s %12s %12d" "cells removed" "" $removed]
-puts $summary [format "%-26s %12s %12d" "nets routed again" "" $rerouted]
+puts $summary [format "%-26s %12s %12d" "nets with new global routes" "" $rerouted]
 close $summary
 set summary [open $out_dir/${out_tag}_summary.txt]
 puts [read -nonewline $summary]
