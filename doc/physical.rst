@@ -429,8 +429,13 @@ its input, splits the ``test_mode`` tree's nets whose extracted slew passes 240 
 at most 16 loads within 20 um, repairs slew, hold and setup by sizing, pin swaps and threshold
 flavours, and puts a buffer in front of any hold endpoint that repair leaves. Rebuffering is left
 out, because on incremental global routes it stopped the resizer. Only added and resized cells
-are legalized, and only the nets whose pins changed are routed again, to zero router violations.
-A round times those nets on placement estimates, so its routed result fell short of its repaired
+are legalized, and only the nets whose pins changed get new global routes. The detailed router
+then routes every signal net again from its global route, with the trunk wires held fixed, as the
+route stage does. Up to closure pass 8 it routed only the changed nets, but on the mended RTL's
+layout that left thousands of violations in its first pass and stopped twice on a pin without
+an access point (runs ``mended-eco-1`` and ``mended-eco-2``, run record "RTL mend: reset windows
+of the AHB-Lite slave and the insert slots"). A round times its changed nets on placement
+estimates, so its routed result fell short of its repaired
 slack, by 30.3 ps in the first round and 16.5 ps in the second. The third round therefore repairs
 against the functional constraints with 10 ps more setup uncertainty on ``core_clk``. Run records
 "Closure pass 4" and "Closure pass 5" give each round's figures.

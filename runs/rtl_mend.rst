@@ -137,6 +137,50 @@ violations after its first pass and was still routing. Routing each retry in a s
 own would be the lasting fix. The run was stopped by hand at that point, before the end of the
 working session, so the stage has no database and runs again in full.
 
+Neither run's first attempt was clean before the stop: halfway through its first pass, the
+incremental route had 1,328 violations around the 1,143 changed nets. A full route of this
+layout from its global routes had taken 22 passes in 1 h 9 min. So the ECO stage now removes the
+wiring of every signal net but the held trunk nets after the incremental global route, checks
+that each net with pins to join has a global route, and runs the detailed router once, as the
+route stage does (commit ``c602689``). The changed nets take their new global routes and the
+others keep theirs. A DRT-1231 now stops the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Failing setup endpoints
+     - Hold WNS (ps)
+     - Router violations
+     - Time
+   * - ``mended-route`` (input, extracted)
+     - -41.8
+     - -5.1
+     - 430
+     - -15.4
+     - 1
+     - 1 h 13 min
+   * - ``mended-eco-3`` (first ECO round)
+     - -23.5
+     - -2.4
+     - 237
+     - +8.8
+     - 1
+     - 1 h 22 min
+
+Run ``mended-eco-3`` added 265 hold buffers and 101 ``test_mode`` tree buffers, among its 372
+new cells. Setup repair by sizing, pin swaps and VT swaps moved its estimate only from -41.8 ps
+to -41.0 ps. The router took 23 passes (40,762 violations after the first, in 18 min 39 s, then
+5,880, 4,151, 111, 5 and 1) and did not stop on any pin. The routed result reads 17.5 ps better
+than the repair's own estimate; how much of that the new wiring gave and how much the sizing
+was not measured. The one violation left is the route
+stage's M2 short between ``net15796`` and the held ``clknet_leaf_92_core_clk``. The worst setup
+paths start at ``u_walker[0].u_walker.stage3_context`` and end at the stack entries'
+``minimum[11]`` registers of the same walker (-23.5 to -21.7 ps). Peak memory was 47.8 GB,
+as in the route stage.
+
 The newest picture of the mended layout is the placement of run ``mended-place``
 (``runs/mended_place.png``, written by the placement stage's picture step in
 ``flow/place.tcl``): the same macro row and logic band as the final layout of closure pass 8.

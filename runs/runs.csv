@@ -129,3 +129,4 @@ mended-route,detailed route of mended-trunk with the 179 trunk nets held fixed (
 mended-eco-1,first ECO round on mended-route (setup -41.8 ps and -5.1 ns on 430 endpoints and hold -15.4 ps before repair; 372 cells added and 165 resized; 1143 nets to route again; the router stopped twice on a pin without an access point (DRT-1231: net24601 then _012039_) and the stage routed again in the same session; the third routing attempt was killed by the kernel's out-of-memory killer at 48.5 GB resident with the 24 GB swap full; 1 h 27 min; no database),,,,,,
 mended-eco-2,first ECO round on mended-route again with a second swap file (32 GB) and later a third (40 GB): the same two DRT-1231 retries (net24601 at 1557 s; _012039_ at 5265 s); 45 GB of swap in use by the third attempt; 2 h 14 min in its third attempt had 4029 violations after its first pass and was still routing; stopped by hand at 2 h 14 min before the end of the working session; no database,,,,,,
 ci-18,CI rehearsal: .ci/run in a fresh clone of 4c50db1 with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 17 min 12 s),,,,,,
+mended-eco-3,first ECO round on mended-route at c602689 with every signal net but the 179 held trunk nets routed again from its global route (setup -41.8 ps and -5.1 ns on 430 endpoints and hold -15.4 ps before; 265 hold buffers; setup repair by sizing and VT swaps -41.8 to -41.0 ps; 372 cells added and 165 resized; 1143 nets with new global routes; 157436 signal wires removed; 23 passes: 40762 violations after the first (18 min 39 s); 5880; 4151; 111; 5; then 1: the M2 short between net15796 and the held clknet_leaf_92_core_clk as in mended-route; 237 setup endpoints failing; 47.8 GB peak; 1 h 22 min),-23.5,-2405,8.8,,1,

@@ -129,9 +129,8 @@ the router's per-pass snapshots, since the trunk nets held fixed in them have no
 
 The detailed routing stage peaks at 47.8 GB in its first pass at eight threads (runs `route-2`,
 `route-3` and `route-5`), the whole memory of the 48 GB machine it ran on, and pushed up to 12 GB
-into a 24 GB swap file added by hand in its later passes. An ECO round whose router stops on a
-pin without an access point routes again in the same session, which keeps the memory of each
-attempt: the third attempt of run `mended-eco-1` outgrew the 48 GB and that swap file. A smaller
+into a 24 GB swap file added by hand in its later passes. Each ECO round routes every signal
+net again in one router session and peaks at the same 47.8 GB (run `mended-eco-3`). A smaller
 machine needs fewer threads or more swap.
 
 ## Release 1.2
@@ -200,14 +199,15 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   path up to the delay that its upsizing leaves, 926 ps on the new netlist against 856 ps on the
   old, so placement ended at -83.2 ps (-30.0 ps before) and global routing at -38.2 ps with
   -0.96 ns TNS (-24.8 ps and -0.18 ns before). Detailed routing left one short beside a held
-  trunk net, and the first ECO round read -41.8 ps (-5.1 ns) on it. That round's router stopped
-  twice on a pin without an access point and routed again in the same session, and the third
-  attempt was killed for memory (run `mended-eco-1`). Run again with 96 GB of swap, it took the
-  same two retries and was still routing its third attempt after 2 h 14 min, when it was stopped
-  before the end of the working session (run `mended-eco-2`); the round runs again in full. The
-  newest picture of the mended layout is its placement (`runs/mended_place.png`, run
-  `mended-place`). Routing each retry in a session of its own would be the lasting fix. Whether the ECO rounds and the
-  threshold swap close the new netlist is not yet known. Then `make signoff SIGNOFF_ARGS=--record` and a release run follow.
+  trunk net, and the first ECO round read -41.8 ps (-5.1 ns) on it. Routing only the changed
+  nets in that round failed twice (runs `mended-eco-1` and `mended-eco-2`: pins without access
+  points, retries that outgrew memory), so each ECO round now routes every signal net but the
+  held trunk again from its global route. The first round so reached -23.5 ps (-2.4 ns on 237
+  endpoints) with hold at +8.8 ps and the same one short, in 1 h 22 min (run `mended-eco-3`).
+  The rounds after it, the reroute, the mend, the threshold swap and the GDS are the next
+  stages; whether they close the new netlist is not yet known. The newest picture of the mended
+  layout is its placement (`runs/mended_place.png`, run `mended-place`). Then
+  `make signoff SIGNOFF_ARGS=--record` and a release run follow.
   No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
   fails on the rate goal alone. The whole flow takes about 8 hours and the sign-off about 2, more
   than one working session. Run `clean-1` rebuilt synthesis to the trunk stage of the RTL before
