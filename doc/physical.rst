@@ -450,3 +450,17 @@ its output keeps at least 15 ps of hold slack, and any swap on a path that then 
 of hold is undone. Since the wires stay, the extracted parasitics stay valid, and the stage times
 the written database again in a fresh session and stops if its figures differ. Run record
 "Closure pass 7: threshold swap on the routed database" gives its figures.
+
+Paths whose logic cells are all SLVT already are left to a second step of the same stage, useful
+skew by threshold flavour. On the mended RTL's layout the worst paths end at the walkers' stack
+registers, behind leaf clock gates in SLVT that each clock up to 16 registers, whose outgoing paths
+have tens to hundreds of picoseconds of setup slack and whose incoming paths have 10 to 20 ps of
+hold at FF. A clock gate of the same outline and pins in LVT clocks its registers about 8 ps later
+at SS and 3 ps later at FF, and one in RVT about 21 and 8 ps later (probe ``skew-1``). So the gate
+in front of a failing endpoint takes the next slower flavour where its registers keep 30 ps of setup
+slack beyond the target on their outgoing paths, and 4 ps (to LVT) or 7 ps more (to RVT) of hold
+beyond the 8 ps floor on their incoming ones. Gates of registers on port paths are left alone, since
+the sign-off's clocks check holds those near the mean arrival. After each round a gate is put back
+where hold fell under the floor, outgoing setup under the target, or its output slew at SS over 75
+ps. The stage loads no TT view, so that cap stands in for the clock-pin limit of 60 ps at TT, which
+the sign-off's clocks check reads itself.

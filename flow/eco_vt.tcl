@@ -9,6 +9,10 @@
 #
 # A cell is swapped only where hold allows it: its output's hold slack must stay above the guard,
 # and after each round every hold miss that the swaps made is undone cell by cell.
+#
+# Paths whose cells are all SLVT already are then served by useful skew: the clock gate in front
+# of a failing endpoint takes a slower threshold flavour of the same outline and pins, which
+# clocks its registers later, where their other paths allow it (below). This too changes no wire.
 source flow/platform.tcl
 
 set in_db $build_dir/5_mend.odb
@@ -107,9 +111,22 @@ proc pin_shapes {master} {
   return [lsort $shapes]
 }
 
+# The master of the given name where it has the outline and pin shapes of master, or ""
+proc same_footprint {master name} {
+  global db
+  set other [$db findMaster $name]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    return ""
+  }
+  if {[pin_shapes $other] ne [pin_shapes $master]} {
+    return ""
+  }
+  return $other
+}
+
 # SLVT twin of a cell, or "" where it has none with the same outline and pins. Clock network cells
-# and sequential cells are left alone: the first would move the tree's arrivals, the second its
-# loads.
+# and sequential cells are left alone here: the first would move the tree's arrivals (the clock
+# gates get a step of their own below), the second its loads.
 proc twin {inst} {
   global db
   set master [$inst getMaster]
@@ -129,14 +146,7 @@ proc twin {inst} {
       return ""
     }
   }
-  set other [$db findMaster ${base}_ASAP7_75t_SL]
-  if {$other eq "NULL" || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
-    return ""
-  }
-  if {[pin_shapes $other] ne [pin_shapes $master]} {
-    return ""
-  }
-  return $other
+  return [same_footprint $master ${base}_ASAP7_75t_SL]
 }
 
 # Worst hold slack at a cell's outputs, in ps
@@ -160,12 +170,30 @@ proc swap {inst master} {
   }
 }
 
+# The worst path to each endpoint below the setup target
+proc failing_paths {} {
+  global setup_target
+  return [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 \
+    -endpoint_path_count 1]
+}
+
+# Swaps each {cell master} entry and returns the {cell old-master} entries
+proc swap_chosen {chosen} {
+  set changed {}
+  foreach entry $chosen {
+    lassign $entry inst other
+    set old [[$inst getMaster] getName]
+    swap $inst [$other getName]
+    lappend changed [list $inst $old]
+  }
+  return $changed
+}
+
 set swapped {}
 set barred {}
 set refused_hold 0
 for {set round 1} {$round <= $rounds} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 \
-    -endpoint_path_count 1]
+  set paths [failing_paths]
   if {![llength $paths]} {
     step "round $round: no setup path below $setup_target ps"
     break
@@ -195,13 +223,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lappend chosen $entry
     }
   }
-  set changed {}
-  foreach entry $chosen {
-    lassign $entry inst other
-    set old [[$inst getMaster] getName]
-    swap $inst [$other getName]
-    lappend changed [list $inst $old]
-  }
+  set changed [swap_chosen $chosen]
   # Hold misses that the round made are undone, cell by cell from the miss's path
   set undone 0
   if {[llength $changed]} {
@@ -238,6 +260,255 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
+# Capture clock gates slowed (useful skew)
+# The swaps above leave paths whose cells are all SLVT already. Their endpoints' clock gates (leaf
+# ICG cells in SLVT, each clocking up to 16 registers) have tens to hundreds of ps of setup slack on
+# the paths that leave those registers, and 10 to 20 ps of hold at FF on the paths that reach them.
+# A gate swapped to its LVT twin clocks its registers about 8 ps later at SS and 3 ps later at FF,
+# and to its RVT twin about 21 and 8 ps later (probe skew-1 on the first ECO round's database). So a
+# gate of a failing endpoint takes the next slower flavour (SL to L, L to R) where every register
+# behind it keeps 30 ps of setup slack beyond the target on the paths it starts, and enough hold
+# beyond the floor on the paths it ends for the step: 4 ps to LVT, 7 ps more from LVT to RVT (the
+# probe's losses were up to 3.5 and 6.5 ps). The gates of registers on port paths are left alone,
+# since the clocks check holds those near the mean arrival. After each round's swaps the gates are
+# read again, and a gate is put back where hold at its registers fell under the floor, the setup
+# slack of their outgoing paths under the target, or its output slew at SS over the cap. The session
+# loads no TT view, so that cap stands in for the clock-pin limit of 60 ps at TT, which the
+# sign-off's clocks check reads itself.
+set gate_rounds 4
+set gate_setup_room 30.0
+set gate_hold_room {L 4.0 R 7.0}
+set gate_slew_cap 75.0
+set slower {SL L L R}
+
+# A gate is named as in the database (brackets escaped), and the timer's objects are found from
+# that name, as the swaps above do.
+proc gate_output {gate} {
+  return [get_pins -of_objects [get_cells $gate] -filter "direction==output"]
+}
+
+# Registers behind a gate's output, or {} where a load is not a register's clock pin
+proc gate_registers {gate} {
+  set registers {}
+  foreach load [get_pins -of_objects [get_nets -of_objects [gate_output $gate]] -filter "direction==input"] {
+    if {![get_property $load is_register_clock]} {
+      return {}
+    }
+    lappend registers [get_cells -of_objects $load]
+  }
+  return $registers
+}
+
+# Worst setup slack into and out of a gate's registers, worst hold into them, and the gate's slew
+proc gate_figures {gate} {
+  set into 1e9
+  set out 1e9
+  set hold 1e9
+  foreach register [gate_registers $gate] {
+    foreach pin [get_pins -of_objects $register] {
+      if {[get_property $pin is_register_clock]} continue
+      if {[get_property $pin direction] eq "output"} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $out} {
+          set out $slack
+        }
+      } else {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $into} {
+          set into $slack
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $hold} {
+          set hold $slack
+        }
+      }
+    }
+  }
+  return [dict create into $into out $out hold $hold slew [get_property [gate_output $gate] slew_max]]
+}
+
+# Registers on port paths, found by walking the netlist from the ports through combinational cells
+# to the first registers, not by path searches: in a trial of this stage, searches with -from and
+# -to left the timer's figures wrong (setup WNS -1109.6 ps and TNS -9.6 us on 134 endpoints whose
+# worst was -22.4 ps, run vt-mended-2). scan_en and test_mode are held by case analysis in the
+# functional mode, and the reset pins reach only their synchronizers there, so the walk leaves
+# those four ports out; through the test-mode mux the reset pins would reach every register with
+# a synchronous reset.
+proc is_register {cell} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+# The registers that a walk from the nets reaches through combinational cells: forward from
+# each net's loads to their outputs, or backward from its drivers to their inputs
+proc walk_to_registers {nets forward} {
+  set reach [expr {$forward ? "input" : "output"}]
+  set onward [expr {$forward ? "output" : "input"}]
+  set registers {}
+  set walked {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==$reach"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_property $cell full_name]
+        if {[dict exists $walked $name]} continue
+        dict set walked $name 1
+        if {[is_register $cell]} {
+          dict set registers $name 1
+          continue
+        }
+        foreach other [get_pins -of_objects $cell -filter "direction==$onward"] {
+          set net [get_nets -quiet -of_objects $other]
+          if {[llength $net]} {
+            lappend next $net
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
+# A port's net, found through the database's block pin (a buffered port's net has another name)
+proc port_net {port} {
+  global block
+  set name [get_property $port full_name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "no block pin with a net for port $name"
+  }
+  set net [get_nets -quiet [[$bterm getNet] getName]]
+  if {![llength $net]} {
+    error "the timer has no net [[$bterm getNet] getName] of port $name"
+  }
+  return $net
+}
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_property $port full_name] ni {scan_en test_mode core_rst_n fabric_rst_n}} {
+    lappend inputs [port_net $port]
+  }
+}
+set port_registers [dict merge [walk_to_registers $inputs 1] \
+  [walk_to_registers [lmap port [all_outputs] {port_net $port}] 0]]
+step "[dict size $port_registers] registers on port paths"
+proc on_port_path {gate} {
+  global port_registers
+  foreach register [gate_registers $gate] {
+    if {[dict exists $port_registers [get_property $register full_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Next slower twin of a clock gate with the same outline and pins, or ""
+proc slower_gate {inst} {
+  global db slower
+  set master [$inst getMaster]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  return [same_footprint $master ${base}_ASAP7_75t_[dict get $slower $vt]]
+}
+
+# Clock gates in front of the endpoints of the paths, each with its slower twin
+proc gate_candidates {paths} {
+  global gates_barred
+  set candidates {}
+  foreach path $paths {
+    set register [get_cells -of_objects [get_property $path endpoint]]
+    foreach pin [get_pins -of_objects $register] {
+      if {![get_property $pin is_register_clock]} continue
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {$inst eq "NULL"} continue
+        set gate [$inst getName]
+        if {[dict exists $candidates $gate] || [dict exists $gates_barred $gate]} continue
+        set other [slower_gate $inst]
+        if {$other eq "" || ![llength [gate_registers $gate]]} continue
+        dict set candidates $gate [list $inst $other]
+      }
+    }
+  }
+  return $candidates
+}
+
+set gates_swapped {}
+set gates_barred {}
+set round 0
+while {[incr round] <= $gate_rounds} {
+  set paths [failing_paths]
+  if {![llength $paths]} {
+    step "gate round $round: no setup path below $setup_target ps"
+    break
+  }
+  set candidates [gate_candidates $paths]
+  # Every candidate is read before any swap, as for the cells above
+  set chosen {}
+  set refused {setup 0 hold 0 port 0}
+  dict for {gate entry} $candidates {
+    lassign $entry inst other
+    set values [gate_figures $gate]
+    set step_vt [lindex [split [$other getName] _] end]
+    if {[dict get $values out] < $setup_target + $gate_setup_room} {
+      dict incr refused setup
+    } elseif {[dict get $values hold] < $hold_floor + [dict get $gate_hold_room $step_vt]} {
+      dict incr refused hold
+    } elseif {[on_port_path $gate]} {
+      dict incr refused port
+    } else {
+      lappend chosen $entry
+      continue
+    }
+    dict set gates_barred $gate 1
+  }
+  step "gate round $round: [dict size $candidates] gates in front of failing endpoints;\
+    refused for outgoing setup [dict get $refused setup], hold [dict get $refused hold],\
+    port paths [dict get $refused port]"
+  set changed [swap_chosen $chosen]
+  set undone 0
+  sta::delays_invalid
+  foreach entry $changed {
+    lassign $entry inst old
+    set values [gate_figures [$inst getName]]
+    if {[dict get $values hold] < $hold_floor || [dict get $values out] < $setup_target ||
+        [dict get $values slew] > $gate_slew_cap} {
+      lappend back $entry
+    }
+  }
+  if {[info exists back]} {
+    foreach entry $back {
+      lassign $entry inst old
+      swap $inst $old
+      dict set gates_barred [$inst getName] 1
+      incr undone
+    }
+    unset back
+  }
+  foreach entry $changed {
+    lassign $entry inst old
+    if {[[$inst getMaster] getName] ne $old} {
+      lappend gates_swapped [list [$inst getName] $old [[$inst getMaster] getName]]
+    }
+  }
+  # The timer reads every delay again before the round's figures, so that they can't be stale
+  sta::delays_invalid
+  show "gate round $round: [llength $paths] paths, [llength $changed] gates slowed, $undone put back" [figures]
+  if {[llength $changed] - $undone <= 0} {
+    step "gate round $round: no clock gate left to slow"
+    break
+  }
+}
+
+sta::delays_invalid
 set after [figures]
 write_db $out_db
 step "wrote $out_db"
@@ -281,6 +552,10 @@ puts $list "# Cells swapped to their SLVT twin by stage eco4 (flow/eco_vt.tcl): 
 foreach entry $swapped {
   puts $list [join $entry " "]
 }
+puts $list "# Clock gates slowed to a higher threshold flavour: instance, from, to"
+foreach entry $gates_swapped {
+  puts $list [join $entry " "]
+}
 close $list
 
 set summary [open $out_dir/${out_tag}_summary.txt w]
@@ -294,6 +569,7 @@ foreach {key label} {setup_failing "failing setup endpoints" hold_failing "faili
 }
 puts $summary [format "%-26s %12s %12d" "cells swapped to SLVT" "" [llength $swapped]]
 puts $summary [format "%-26s %12s %12d" "swaps refused for hold" "" $refused_hold]
+puts $summary [format "%-26s %12s %12d" "clock gates slowed" "" [llength $gates_swapped]]
 close $summary
 set summary [open $out_dir/${out_tag}_summary.txt]
 puts [read -nonewline $summary]

@@ -181,6 +181,48 @@ paths start at ``u_walker[0].u_walker.stage3_context`` and end at the stack entr
 ``minimum[11]`` registers of the same walker (-23.5 to -21.7 ps). Peak memory was 47.8 GB,
 as in the route stage.
 
+The second round (run ``mended-eco2-1``) repaired on its input's extracted wires, but its own
+estimate of the changed nets read -37.4 ps after setup repair, and the routed result read
+-31.1 ps with TNS down from -2.4 to -1.04 ns (134 endpoints). Its worst path runs from
+``u_walker[3].u_walker.stage2_near_square`` to ``stage3_total`` and carries LVT and RVT cells, so
+the threshold swap can reach it. The other worst paths are all SLVT already.
+
+Useful skew by threshold flavour
+--------------------------------
+
+Probe ``skew-1`` read the first round's database in OpenSTA: the 237 failing endpoints sit behind
+76 leaf clock gates (ICGx2 in SLVT), whose registers have tens to hundreds of picoseconds of setup
+slack on their outgoing paths and 11 to 19 ps of hold at FF on their incoming ones. A gate swapped
+alone to LVT gave its registers 5.8 to 8.6 ps more setup and took up to 3.5 ps of hold; to RVT,
+15.6 to 23.0 ps and up to 10.0 ps. The threshold swap stage (``eco4``) therefore has a second
+step that slows such gates (Physical plan, Routing). Three trials on the second round's
+database, outside the chain, set it up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``vt-mended-1``
+     - the logic-cell swap took setup against the margin constraints from -41.1 to -22.4 ps (399
+       cells); the gate step found no gate, since it looked gates up in the database by the
+       timer's names
+   * - ``vt-mended-2``
+     - with lookups through the timer's objects, 43 of 48 gates were refused as on port paths,
+       because the stage frees ``scan_en``; the path searches with ``-from`` and ``-to`` then left
+       the in-session figures wrong (-1109.6 ps against -22.4 ps), and the stage's fresh-session
+       check stopped it
+   * - ``vt-mended-3``
+     - with port-path registers from a walk of the netlist and delays read again before each
+       figure: 58 gates slowed (43 to LVT, 15 on to RVT), TNS from -1398.5 to -467.4 ps and
+       failing endpoints from 134 to 72; the worst stays at -22.5 ps, on stack registers whose
+       gates keep too little hold for the step; the fresh session agrees
+
+The functional constraints have 10 ps less setup uncertainty on ``core_clk``, so that path would
+read about -12.5 ps against them; the trial did not time them. The step does not close the worst endpoints: their hold at
+FF is the limit, and no step of the flow yet lengthens the short paths into them without new
+wires.
+
 The newest picture of the mended layout is the placement of run ``mended-place``
 (``runs/mended_place.png``, written by the placement stage's picture step in
 ``flow/place.tcl``): the same macro row and logic band as the final layout of closure pass 8.
