@@ -463,4 +463,7 @@ beyond the 8 ps floor on their incoming ones. Gates of registers on port paths a
 the sign-off's clocks check holds those near the mean arrival. After each round a gate is put back
 where hold fell under the floor, outgoing setup under the target, or its output slew at SS over 75
 ps. The stage loads no TT view, so that cap stands in for the clock-pin limit of 60 ps at TT, which
-the sign-off's clocks check reads itself.
+the sign-off's clocks check reads itself. Where a gate is refused for hold only on its registers'
+scan inputs, which the shift paths reach straight from the previous register of the chain, that
+register takes the next slower flavour instead, where the paths that leave it keep the same setup
+room and its own inputs the hold room of the step, and the gate is offered again in the next round.

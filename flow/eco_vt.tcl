@@ -275,7 +275,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # slack of their outgoing paths under the target, or its output slew at SS over the cap. The session
 # loads no TT view, so that cap stands in for the clock-pin limit of 60 ps at TT, which the
 # sign-off's clocks check reads itself.
-set gate_rounds 4
+set gate_rounds 6
 set gate_setup_room 30.0
 set gate_hold_room {L 4.0 R 7.0}
 set gate_slew_cap 75.0
@@ -299,32 +299,43 @@ proc gate_registers {gate} {
   return $registers
 }
 
-# Worst setup slack into and out of a gate's registers, worst hold into them, and the gate's slew
-proc gate_figures {gate} {
+# Worst setup slack into and out of a register (a timer object) and worst hold into it
+proc register_slacks {register} {
   set into 1e9
   set out 1e9
   set hold 1e9
-  foreach register [gate_registers $gate] {
-    foreach pin [get_pins -of_objects $register] {
-      if {[get_property $pin is_register_clock]} continue
-      if {[get_property $pin direction] eq "output"} {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $out} {
-          set out $slack
-        }
-      } else {
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack < $into} {
-          set into $slack
-        }
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack < $hold} {
-          set hold $slack
-        }
+  foreach pin [get_pins -of_objects $register] {
+    if {[get_property $pin is_register_clock]} continue
+    if {[get_property $pin direction] eq "output"} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $out} {
+        set out $slack
+      }
+    } else {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack < $into} {
+        set into $slack
+      }
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack < $hold} {
+        set hold $slack
       }
     }
   }
-  return [dict create into $into out $out hold $hold slew [get_property [gate_output $gate] slew_max]]
+  return [dict create into $into out $out hold $hold]
+}
+
+# The same over a gate's registers, with the gate's slew
+proc gate_figures {gate} {
+  set worst [dict create into 1e9 out 1e9 hold 1e9]
+  foreach register [gate_registers $gate] {
+    dict for {key value} [register_slacks $register] {
+      if {$value < [dict get $worst $key]} {
+        dict set worst $key $value
+      }
+    }
+  }
+  return [dict replace $worst slew [get_property [gate_output $gate] slew_max]]
 }
 
 # Registers on port paths, found by walking the netlist from the ports through combinational cells
@@ -441,6 +452,50 @@ proc gate_candidates {paths} {
   return $candidates
 }
 
+# Scan predecessors
+# The hold that stops a gate can be on its registers' scan inputs (SI), which the shift paths
+# reach straight from the QN of the chain's previous register, with no cell between (at the worst
+# endpoint left by trial vt-mended-3, 16.9 ps on SI against 110.8 ps on D). Such a
+# predecessor register takes the next slower flavour too, which gives its QN more delay at FF,
+# where the paths that leave it keep the same setup room as a gate's registers and its own inputs
+# the hold room of the step. The gate is then offered again in the next round.
+proc scan_predecessors {gate room} {
+  global hold_floor
+  set found {}
+  foreach register [gate_registers $gate] {
+    foreach pin [get_pins -of_objects $register -filter "direction==input"] {
+      if {[get_property $pin is_register_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack >= $hold_floor + $room} continue
+      # A short path into any other input than SI can't be lengthened here
+      if {[get_property $pin lib_pin_name] ne "SI"} {
+        return {}
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        lappend found [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      }
+    }
+  }
+  return $found
+}
+
+# Next slower twin of a scan register, or ""
+proc slower_register {inst} {
+  global slower
+  set master [$inst getMaster]
+  if {![regexp {^(SDFH[x0-9]+)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  return [same_footprint $master ${base}_ASAP7_75t_[dict get $slower $vt]]
+}
+
+# Worst setup slack out of a database register and worst hold into it
+proc register_figures {inst} {
+  return [register_slacks [get_cells [$inst getName]]]
+}
+
+set registers_swapped {}
+set registers_barred {}
 set gates_swapped {}
 set gates_barred {}
 set round 0
@@ -453,6 +508,7 @@ while {[incr round] <= $gate_rounds} {
   set candidates [gate_candidates $paths]
   # Every candidate is read before any swap, as for the cells above
   set chosen {}
+  set predecessors {}
   set refused {setup 0 hold 0 port 0}
   dict for {gate entry} $candidates {
     lassign $entry inst other
@@ -462,6 +518,25 @@ while {[incr round] <= $gate_rounds} {
       dict incr refused setup
     } elseif {[dict get $values hold] < $hold_floor + [dict get $gate_hold_room $step_vt]} {
       dict incr refused hold
+      # The gate waits for its scan predecessors where they can take the step
+      set waiting 0
+      foreach register [scan_predecessors $gate [dict get $gate_hold_room $step_vt]] {
+        set name [$register getName]
+        if {[dict exists $registers_barred $name] || [dict exists $predecessors $name]} continue
+        set twin [slower_register $register]
+        if {$twin eq ""} continue
+        set figures [register_figures $register]
+        if {[dict get $figures out] < $setup_target + $gate_setup_room ||
+            [dict get $figures hold] < $hold_floor + [dict get $gate_hold_room $step_vt]} {
+          dict set registers_barred $name 1
+          continue
+        }
+        dict set predecessors $name [list $register $twin]
+        set waiting 1
+      }
+      if {$waiting} {
+        continue
+      }
     } elseif {[on_port_path $gate]} {
       dict incr refused port
     } else {
@@ -474,8 +549,20 @@ while {[incr round] <= $gate_rounds} {
     refused for outgoing setup [dict get $refused setup], hold [dict get $refused hold],\
     port paths [dict get $refused port]"
   set changed [swap_chosen $chosen]
+  set moved [swap_chosen [dict values $predecessors]]
   set undone 0
   sta::delays_invalid
+  # A scan predecessor goes back where the paths that leave it or reach it lost too much
+  foreach entry $moved {
+    lassign $entry inst old
+    set figures [register_figures $inst]
+    if {[dict get $figures out] < $setup_target || [dict get $figures hold] < $hold_floor} {
+      swap $inst $old
+      dict set registers_barred [$inst getName] 1
+    } else {
+      lappend registers_swapped [list [$inst getName] $old [[$inst getMaster] getName]]
+    }
+  }
   foreach entry $changed {
     lassign $entry inst old
     set values [gate_figures [$inst getName]]
@@ -501,8 +588,9 @@ while {[incr round] <= $gate_rounds} {
   }
   # The timer reads every delay again before the round's figures, so that they can't be stale
   sta::delays_invalid
-  show "gate round $round: [llength $paths] paths, [llength $changed] gates slowed, $undone put back" [figures]
-  if {[llength $changed] - $undone <= 0} {
+  show "gate round $round: [llength $paths] paths, [llength $changed] gates slowed, $undone put back,\
+    [llength $moved] scan predecessors slowed" [figures]
+  if {[llength $changed] - $undone <= 0 && ![llength $moved]} {
     step "gate round $round: no clock gate left to slow"
     break
   }
@@ -556,6 +644,10 @@ puts $list "# Clock gates slowed to a higher threshold flavour: instance, from, 
 foreach entry $gates_swapped {
   puts $list [join $entry " "]
 }
+puts $list "# Scan predecessors slowed to a higher threshold flavour: instance, from, to"
+foreach entry $registers_swapped {
+  puts $list [join $entry " "]
+}
 close $list
 
 set summary [open $out_dir/${out_tag}_summary.txt w]
@@ -570,6 +662,7 @@ foreach {key label} {setup_failing "failing setup endpoints" hold_failing "faili
 puts $summary [format "%-26s %12s %12d" "cells swapped to SLVT" "" [llength $swapped]]
 puts $summary [format "%-26s %12s %12d" "swaps refused for hold" "" $refused_hold]
 puts $summary [format "%-26s %12s %12d" "clock gates slowed" "" [llength $gates_swapped]]
+puts $summary [format "%-26s %12s %12d" "scan predecessors slowed" "" [llength $registers_swapped]]
 close $summary
 set summary [open $out_dir/${out_tag}_summary.txt]
 puts [read -nonewline $summary]

@@ -187,6 +187,14 @@ estimate of the changed nets read -37.4 ps after setup repair, and the routed re
 ``u_walker[3].u_walker.stage2_near_square`` to ``stage3_total`` and carries LVT and RVT cells, so
 the threshold swap can reach it. The other worst paths are all SLVT already.
 
+The third round (run ``mended-eco3-1``) repairs against the margin constraints, on which its
+input read -41.1 ps and -2.9 ns. Its repair reached -6.6 ps on its own estimates, but the routed
+result read -41.2 ps and -4.6 ns on 343 endpoints. With every net routed again, each round's
+wiring differs from its input's well beyond what its repair changed, and the second and third
+rounds did not improve the worst path (-31.1 ps after the second against -23.5 ps after the
+first, both against the functional constraints). Whether one round would serve as well was not
+tried.
+
 Useful skew by threshold flavour
 --------------------------------
 
