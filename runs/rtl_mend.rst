@@ -225,11 +225,48 @@ database, outside the chain, set it up:
        figure: 58 gates slowed (43 to LVT, 15 on to RVT), TNS from -1398.5 to -467.4 ps and
        failing endpoints from 134 to 72; the worst stays at -22.5 ps, on stack registers whose
        gates keep too little hold for the step; the fresh session agrees
+   * - ``vt-mended-4``
+     - a gate held back only by hold on its registers' scan inputs first has its scan
+       predecessors slowed one flavour, and is offered again: 76 gate swaps kept, 46 predecessors
+       slowed, setup -13.1 ps, TNS -217.3 ps, 49 failing endpoints, hold 8.7 ps; the fresh session
+       agrees
 
-The functional constraints have 10 ps less setup uncertainty on ``core_clk``, so that path would
-read about -12.5 ps against them; the trial did not time them. The step does not close the worst endpoints: their hold at
-FF is the limit, and no step of the flow yet lengthens the short paths into them without new
-wires.
+The functional constraints have 10 ps less setup uncertainty on ``core_clk``, so the worst path
+of ``vt-mended-4`` would read about -3 ps against them; the trials did not time them. The worst
+endpoints left are stack registers of ``u_walker[0]`` launched from ``stage3_context``, whose
+gates have no hold left for another step. The stage (``eco4``) runs with this step in the chain
+on the mended database.
+
+The reroute stop
+----------------
+
+The reroute stage runs the detailed router once more on the last round's database with no net
+held, and routes incrementally: nets without a violation keep their wires. On the database of
+``mended-eco3-1`` it stopped 15 min into its first pass (448 violations at 80%) on two pins without
+an access point (DRT-1231), the SE pin of ``u_walker[0].u_walker.g_stack[0].g_level[1].minimum[29]``
+and the D pin of ``u_walker[0].u_walker.g_stack[1].g_level[4].minimum[14]`` (run
+``mended-reroute-1``). The stage failed, as it is written to, and the chain stopped there: the
+mend, the threshold swap in the chain, the final stage and the GDS of the mended RTL did not run.
+
+Probe ``pins-probe-1`` read the four registers that DRT-1231 has named so far in the databases
+from the route stage to the third round: each is an SDFHx1 in LVT that no round moved, resized or
+swapped, and each of its signal pins holds one stored access point in every database. So on this
+layout the router's incremental mode stops on pins of untouched registers, while every full route
+from global routes (the route stage and the three ECO rounds) finished. The cause inside the
+router was not found. Two next steps are open: clearing the stored access points before the
+reroute, so that the router computes them all again, or making the reroute a full route from the
+global routes as the ECO rounds now are (about 1 h 20 min), with the mend stage then restoring any
+trunk net laid below M6. The mend stage routes incrementally as well.
+
+The threshold swap on the third round's database
+------------------------------------------------
+
+On the third round's database, before any reroute, the stage of commit ``9f508cc`` swapped 155
+logic cells to SLVT, made 90 gate swaps and slowed 48 scan predecessors, and took setup against
+the margin constraints from -41.2 ps to -31.0 ps and TNS from -4.6 to -1.54 ns, with hold at
+8.7 ps (run ``vt-mended-5``, outside the chain). That is 18 ps worse than on the second round's
+database (``vt-mended-4``), as the third round's routing left it worse. The worst endpoints are
+again stack registers of ``u_walker[0]`` launched from ``stage3_context``.
 
 The newest picture of the mended layout is the placement of run ``mended-place``
 (``runs/mended_place.png``, written by the placement stage's picture step in
@@ -238,6 +275,9 @@ The newest picture of the mended layout is the placement of run ``mended-place``
 Not run
 -------
 
-- The ECO rounds, the reroute, the mend, the threshold swap, the final stage and the GDS of the
-  mended RTL, and so its sign-off, its own checks, its views and a release run.
+- A reroute that finishes, and so the mend, the threshold swap in the chain, the final stage and
+  the GDS of the mended RTL, its sign-off, its own checks, its views and a release run. The
+  threshold swap ran only as trials outside the chain, on databases before the reroute.
+- The functional constraints on the trials' results: the stage times against the margin
+  constraints only.
 - The bench at five walkers beyond the workload run.

@@ -194,20 +194,29 @@ Its record is "Release 1.0: the whole sign-off and the release run".
 - **The layout of the present RTL.** The RTL of `2ec8c42` is being taken through every stage
   from synthesis to the GDS in a clone whose stage inputs are those of this commit (runs
   `mended-*`, run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots").
-  The flow's ECO stages are generic scripts that run again on the new netlist, so none of them
-  is left unused. The new netlist starts worse than the last one: ABC's downsizing relaxes every
-  path up to the delay that its upsizing leaves, 926 ps on the new netlist against 856 ps on the
-  old, so placement ended at -83.2 ps (-30.0 ps before) and global routing at -38.2 ps with
-  -0.96 ns TNS (-24.8 ps and -0.18 ns before). Detailed routing left one short beside a held
-  trunk net, and the first ECO round read -41.8 ps (-5.1 ns) on it. Routing only the changed
-  nets in that round failed twice (runs `mended-eco-1` and `mended-eco-2`: pins without access
-  points, retries that outgrew memory), so each ECO round now routes every signal net but the
-  held trunk again from its global route. The first round so reached -23.5 ps (-2.4 ns on 237
-  endpoints) with hold at +8.8 ps and the same one short, in 1 h 22 min (run `mended-eco-3`).
-  The rounds after it, the reroute, the mend, the threshold swap and the GDS are the next
-  stages; whether they close the new netlist is not yet known. The newest picture of the mended
-  layout is its placement (`runs/mended_place.png`, run `mended-place`). Then
-  `make signoff SIGNOFF_ARGS=--record` and a release run follow.
+  It has no routed, signed-off layout yet: the chain stops at the reroute stage. The new netlist
+  starts worse than the last one: ABC's downsizing relaxes every path up to the delay that its
+  upsizing leaves, 926 ps on the new netlist against 856 ps on the old, so placement ended at
+  -83.2 ps (-30.0 ps before) and global routing at -38.2 ps with -0.96 ns TNS (-24.8 ps and
+  -0.18 ns before). Detailed routing left one short beside a held trunk net (-41.8 ps
+  extracted). Routing only the changed nets in the first ECO round failed twice (runs
+  `mended-eco-1` and `mended-eco-2`: pins without access points, retries that outgrew memory),
+  so each ECO round now routes every signal net but the held trunk again from its global route.
+  The first round reached -23.5 ps with hold at +8.8 ps (run `mended-eco-3`); the second read
+  -31.1 ps and the third -41.2 ps against its margin constraints, since each full route moves the
+  wiring more than the round's repair (runs `mended-eco2-1`, `mended-eco3-1`). The reroute stage,
+  which routes incrementally, then stopped on two pins without an access point, on registers that
+  no round had touched (runs `mended-reroute-1`, `pins-probe-1`); its cause in the router is not
+  known. The threshold swap stage now also slows the clock gates in front of failing endpoints,
+  and the scan predecessors of their registers, to a higher threshold flavour where the other
+  paths allow it. In trials outside the chain on the second round's database it took setup
+  against the margin constraints from -41.1 ps to -13.1 ps (about -3 ps against the functional
+  constraints, not timed) with hold at +8.7 ps (runs `vt-mended-1` to `vt-mended-4`), and on the
+  third round's database from -41.2 ps to -31.0 ps (run `vt-mended-5`), as that round's routing
+  left it worse. The newest picture of the mended layout is its placement
+  (`runs/mended_place.png`, run `mended-place`). Next: a reroute that finishes (stored access
+  points cleared first, or a full route), then the mend, the threshold swap, the GDS,
+  `make signoff SIGNOFF_ARGS=--record` and a release run.
   No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
   fails on the rate goal alone. The whole flow takes about 8 hours and the sign-off about 2, more
   than one working session. Run `clean-1` rebuilt synthesis to the trunk stage of the RTL before
