@@ -253,10 +253,11 @@ from the route stage to the third round: each is an SDFHx1 in LVT that no round 
 swapped, and each of its signal pins holds one stored access point in every database. So on this
 layout the router's incremental mode stops on pins of untouched registers, while every full route
 from global routes (the route stage and the three ECO rounds) finished. The cause inside the
-router was not found. Two next steps are open: clearing the stored access points before the
-reroute, so that the router computes them all again, or making the reroute a full route from the
-global routes as the ECO rounds now are (about 1 h 20 min), with the mend stage then restoring any
-trunk net laid below M6. The mend stage routes incrementally as well.
+router was not found. Clearing the stored access points of all 554,843 signal pins before the
+reroute changed nothing: the router stopped on the same two pins (trial ``reroute-ap-1``). The
+next step left is to make the reroute a full route from the global routes, as the ECO rounds now
+are (about 1 h 20 min), with the mend stage then restoring any trunk net laid below M6. The mend
+stage routes incrementally as well.
 
 The threshold swap on the third round's database
 ------------------------------------------------

@@ -207,15 +207,16 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   wiring more than the round's repair (runs `mended-eco2-1`, `mended-eco3-1`). The reroute stage,
   which routes incrementally, then stopped on two pins without an access point, on registers that
   no round had touched (runs `mended-reroute-1`, `pins-probe-1`); its cause in the router is not
-  known. The threshold swap stage now also slows the clock gates in front of failing endpoints,
+  known, and clearing the stored access points first did not help (trial `reroute-ap-1`). The
+  threshold swap stage now also slows the clock gates in front of failing endpoints,
   and the scan predecessors of their registers, to a higher threshold flavour where the other
   paths allow it. In trials outside the chain on the second round's database it took setup
   against the margin constraints from -41.1 ps to -13.1 ps (about -3 ps against the functional
   constraints, not timed) with hold at +8.7 ps (runs `vt-mended-1` to `vt-mended-4`), and on the
   third round's database from -41.2 ps to -31.0 ps (run `vt-mended-5`), as that round's routing
   left it worse. The newest picture of the mended layout is its placement
-  (`runs/mended_place.png`, run `mended-place`). Next: a reroute that finishes (stored access
-  points cleared first, or a full route), then the mend, the threshold swap, the GDS,
+  (`runs/mended_place.png`, run `mended-place`). Next: a reroute that finishes (a full route
+  from the global routes, as in the ECO rounds), then the mend, the threshold swap, the GDS,
   `make signoff SIGNOFF_ARGS=--record` and a release run.
   No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
   fails on the rate goal alone. The whole flow takes about 8 hours and the sign-off about 2, more
