@@ -132,7 +132,7 @@ ci-18,CI rehearsal: .ci/run in a fresh clone of 4c50db1 with an empty HOME on co
 mended-eco-3,first ECO round on mended-route at c602689 with every signal net but the 179 held trunk nets routed again from its global route (setup -41.8 ps and -5.1 ns on 430 endpoints and hold -15.4 ps before; 265 hold buffers; setup repair by sizing and VT swaps -41.8 to -41.0 ps; 372 cells added and 165 resized; 1143 nets with new global routes; 157436 signal wires removed; 23 passes: 40762 violations after the first (18 min 39 s); 5880; 4151; 111; 5; then 1: the M2 short between net15796 and the held clknet_leaf_92_core_clk as in mended-route; 237 setup endpoints failing; 47.8 GB peak; 1 h 22 min),-23.5,-2405,8.8,,1,
 skew-1,probe: OpenSTA on the netlist and extracted wires of mended-eco-3 against the functional constraints (setup -23.5 ps on 237 endpoints; hold +8.8 ps): the failing endpoints sit behind 76 leaf clock gates (ICGx2 in SLVT); at the twelve worst their registers' outgoing paths have 94 to 412 ps of setup slack and their incoming paths 11.4 to 19.4 ps of hold at FF; each gate swapped alone to LVT gives its registers 5.8 to 8.6 ps more setup and 0 to 3.5 ps less hold with the output slew at SS from 28 to 60 ps up to 32 to 69 ps; to RVT 15.6 to 23.0 ps more setup; 0 to 10.0 ps less hold (up to 6.5 ps of it in the step from LVT); slew at SS up to 85 ps; the twelve registers of the worst gate swapped to SLVT gave nonsense figures (setup WNS -1108 ps) and that swap is not used,,,,,,
 mended-eco2-1,second ECO round on mended-eco-3 with every signal net but the held trunk routed again (13 test_mode tree buffers; 24 hold buffers; setup repair on estimates -23.5 to -37.4 ps; 40 cells added and 52 resized; 246 nets with new global routes; 22 passes: 40965; 5920; 3999; 140; then 1 (the same M2 short); 48.9 GB peak; 1 h 22 min; worst path now u_walker[3] stage2_near_square to stage3_total with LVT and RVT cells on it),-31.1,-1039,8.7,,1,
-vt-mended-1,trial: threshold swap stage (flow/eco_vt.tcl with the clock gate step in a first version; outside make) on the mended-eco2-1 database against the margin constraints (setup -41.1 ps on 252 endpoints; 399 logic cells to SLVT in three rounds; none undone; setup -22.4 ps on 134 endpoints; hold 8.7 ps; the clock gate step slowed no gate: it looked gates up in the database by the timer's names, which carry no escapes before brackets (with lookups through the timer's objects the next trial found 48 gates); fresh session agrees; 7 min),,,8.7,,,
+vt-mended-1,trial: threshold swap stage (flow/eco_vt.tcl with the clock gate step in a first version; outside make) on the mended-eco2-1 database against the margin constraints (setup -41.1 ps on 252 endpoints; 399 logic cells to SLVT in three rounds; none undone; setup -22.4 ps on 134 endpoints; hold 8.7 ps; the clock gate step slowed no gate: it looked gates up in the database by the timer's names; those carry no escapes before brackets (with lookups through the timer's objects the next trial found 48 gates); fresh session agrees; 7 min),,,8.7,,,
 vt-mended-2,trial: flow/eco_vt.tcl with the clock gate step in a second version (gates looked up through the timer's objects; port-path registers from path searches with -from and -to) on the database of vt-mended-1 (no logic cell left to swap; 48 gates in front of failing endpoints; 43 refused as on port paths since the stage frees scan_en; 5 for hold; the in-session figures then read setup WNS -1109.6 ps and TNS -9.6 us against -22.4 ps in the fresh session; the stage stopped on that mismatch as written),,,,,,
 vt-mended-3,trial: flow/eco_vt.tcl as committed with the clock gate step (port-path registers from a walk of the netlist; delays read again before figures) on the database of vt-mended-1 against the margin constraints (352 registers on port paths; round 1: 48 gates in front of failing endpoints; 5 refused for hold; 43 slowed; round 2: 37; 22 refused for hold; 15 slowed from LVT to RVT; 58 gates slowed; none put back; setup -22.4 ps to -22.5 ps; TNS -1398.5 to -467.4 ps; failing endpoints 134 to 72; hold 8.7 ps; the worst endpoints are stack registers whose gates were refused for hold; fresh session agrees; 11 min; 4.1 GB),-22.5,-467,8.7,,,
 mended-eco3-1,third ECO round on mended-eco2-1 against the margin constraints (10 ps more setup uncertainty on core_clk) with every signal net but the held trunk routed again (setup -41.1 ps and -2.9 ns on 252 endpoints against those constraints before; 15 hold buffers; setup repair by sizing and VT swaps to -6.6 ps on its estimates; 15 cells added and 98 resized; 392 nets with new global routes; 25 passes: 41279; 5903; 4077; 97; 12; then 1 (the same M2 short); routed result -41.2 ps and -4.6 ns on 343 endpoints against the margin constraints; 48.5 GB peak; 1 h 36 min),-41.2,-4642,8.7,,1,
