@@ -141,3 +141,4 @@ mended-reroute-1,reroute stage on mended-eco3-1 with no net held (first pass at 
 pins-probe-1,probe: the four scan registers named by DRT-1231 in runs mended-eco-1; mended-eco-2 and mended-reroute-1 read in the databases of mended-route; mended-eco-3; mended-eco2-1 and mended-eco3-1 (each SDFHx1 in LVT with the same location and orientation in all four; every signal pin holds one stored access point in each),,,,,,
 vt-mended-5,trial: flow/eco_vt.tcl of 9f508cc on the mended-eco3-1 database (before the reroute) against the margin constraints (setup -41.2 ps and -4.6 ns on 343 endpoints; 155 logic cells to SLVT in six rounds; then six gate rounds: 90 gate swaps kept; 48 scan predecessors slowed; setup -31.0 ps; TNS -1541.4 ps on 155 endpoints; hold 8.7 ps; worst endpoints stack registers of u_walker[0] from stage3_context; fresh session agrees; 22 min),-31.0,-1541,8.7,,,
 reroute-ap-1,trial: the reroute stage's routing on the mended-eco3-1 database with the stored access points of all 554843 signal pins cleared first (outside the chain; the first pass counted as in mended-reroute-1 (295 violations at 70%; 448 at 90%) and stopped on the same two pins with DRT-1231; no database),,,,,,
+ci-19,CI rehearsal: .ci/run in a fresh clone of a3cc94f with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 19 min 37 s),,,,,,
