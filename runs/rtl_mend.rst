@@ -269,7 +269,10 @@ the margin constraints from -41.2 ps to -31.0 ps and TNS from -4.6 to -1.54 ns, 
 database (``vt-mended-4``), as the third round's routing left it worse. The worst endpoints are
 again stack registers of ``u_walker[0]`` launched from ``stage3_context``.
 
-The newest picture of the mended layout is the placement of run ``mended-place``
+The newest picture of the mended layout is the routed database of run ``mended-eco3-1``
+(``runs/mended_eco3.png``, drawn by ``flow/picture.py`` from its DEF): every signal net routed,
+the macro row at the top and the logic band below it. The earlier picture is the placement of
+run ``mended-place``
 (``runs/mended_place.png``, written by the placement stage's picture step in
 ``flow/place.tcl``): the same macro row and logic band as the final layout of closure pass 8.
 

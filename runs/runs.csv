@@ -136,7 +136,7 @@ vt-mended-1,trial: threshold swap stage (flow/eco_vt.tcl with the clock gate ste
 vt-mended-2,trial: flow/eco_vt.tcl with the clock gate step in a second version (gates looked up through the timer's objects; port-path registers from path searches with -from and -to) on the database of vt-mended-1 (no logic cell left to swap; 48 gates in front of failing endpoints; 43 refused as on port paths since the stage frees scan_en; 5 for hold; the in-session figures then read setup WNS -1109.6 ps and TNS -9.6 us against -22.4 ps in the fresh session; the stage stopped on that mismatch as written),,,,,,
 vt-mended-3,trial: flow/eco_vt.tcl as committed with the clock gate step (port-path registers from a walk of the netlist; delays read again before figures) on the database of vt-mended-1 against the margin constraints (352 registers on port paths; round 1: 48 gates in front of failing endpoints; 5 refused for hold; 43 slowed; round 2: 37; 22 refused for hold; 15 slowed from LVT to RVT; 58 gates slowed; none put back; setup -22.4 ps to -22.5 ps; TNS -1398.5 to -467.4 ps; failing endpoints 134 to 72; hold 8.7 ps; the worst endpoints are stack registers whose gates were refused for hold; fresh session agrees; 11 min; 4.1 GB),-22.5,-467,8.7,,,
 mended-eco3-1,third ECO round on mended-eco2-1 against the margin constraints (10 ps more setup uncertainty on core_clk) with every signal net but the held trunk routed again (setup -41.1 ps and -2.9 ns on 252 endpoints against those constraints before; 15 hold buffers; setup repair by sizing and VT swaps to -6.6 ps on its estimates; 15 cells added and 98 resized; 392 nets with new global routes; 25 passes: 41279; 5903; 4077; 97; 12; then 1 (the same M2 short); routed result -41.2 ps and -4.6 ns on 343 endpoints against the margin constraints; 48.5 GB peak; 1 h 36 min),-41.2,-4642,8.7,,1,
-vt-mended-4,trial: flow/eco_vt.tcl with the scan-predecessor step added to the clock gate step on the database of vt-mended-1 against the margin constraints (six gate rounds; 76 gate swaps kept and 5 put back; 46 scan predecessors slowed; setup -22.4 to -13.1 ps; TNS -1398.5 to -217.3 ps; failing endpoints 134 to 49; hold 8.7 ps; the worst endpoints are still stack registers of u_walker[0] from stage3_context; fresh session agrees; 15 min),-13.1,-217,8.7,,,
+vt-mended-4,trial: flow/eco_vt.tcl with the scan-predecessor step added to the clock gate step (run again after a refactor as committed in 9f508cc with the same figures) on the database of vt-mended-1 against the margin constraints (six gate rounds; 76 gate swaps kept and 5 put back; 46 scan predecessors slowed; setup -22.4 to -13.1 ps; TNS -1398.5 to -217.3 ps; failing endpoints 134 to 49; hold 8.7 ps; the worst endpoints are still stack registers of u_walker[0] from stage3_context; fresh session agrees; 15 min),-13.1,-217,8.7,,,
 mended-reroute-1,reroute stage on mended-eco3-1 with no net held (first pass at 80% with 448 violations after 15 min 31 s; then the router stopped on two pins without an access point (DRT-1231: SE of u_walker[0].u_walker.g_stack[0].g_level[1].minimum[29] and D of u_walker[0].u_walker.g_stack[1].g_level[4].minimum[14]); the stage failed as written; 48.3 GB peak; 23 min 45 s; no database),,,,,,
 pins-probe-1,probe: the four scan registers named by DRT-1231 in runs mended-eco-1; mended-eco-2 and mended-reroute-1 read in the databases of mended-route; mended-eco-3; mended-eco2-1 and mended-eco3-1 (each SDFHx1 in LVT with the same location and orientation in all four; every signal pin holds one stored access point in each),,,,,,
 vt-mended-5,trial: flow/eco_vt.tcl of 9f508cc on the mended-eco3-1 database (before the reroute) against the margin constraints (setup -41.2 ps and -4.6 ns on 343 endpoints; 155 logic cells to SLVT in six rounds; then six gate rounds: 90 gate swaps kept; 48 scan predecessors slowed; setup -31.0 ps; TNS -1541.4 ps on 155 endpoints; hold 8.7 ps; worst endpoints stack registers of u_walker[0] from stage3_context; fresh session agrees; 22 min),-31.0,-1541,8.7,,,

@@ -214,8 +214,11 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   against the margin constraints from -41.1 ps to -13.1 ps (about -3 ps against the functional
   constraints, not timed) with hold at +8.7 ps (runs `vt-mended-1` to `vt-mended-4`), and on the
   third round's database from -41.2 ps to -31.0 ps (run `vt-mended-5`), as that round's routing
-  left it worse. The newest picture of the mended layout is its placement
-  (`runs/mended_place.png`, run `mended-place`). Next: a reroute that finishes (a full route
+  left it worse. The newest picture of the mended layout is the routed database of
+  the third round (`runs/mended_eco3.png`, run `mended-eco3-1`, drawn by `flow/picture.py` from
+  its DEF). The ECO rounds ran at `c602689`; the threshold swap trials `vt-mended-4` and
+  `vt-mended-5` at `9f508cc` (`vt-mended-4` first on the same script before a refactor, with the
+  same figures). Next: a reroute that finishes (a full route
   from the global routes, as in the ECO rounds), then the mend, the threshold swap, the GDS,
   `make signoff SIGNOFF_ARGS=--record` and a release run.
   No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
