@@ -20,10 +20,9 @@ TRUNK_INPUTS := $(BUILD)/grt.sha256 flow/trunk.sh flow/trunk_route.tcl flow/trun
 ROUTE_INPUTS := $(BUILD)/trunk.sha256 flow/route.tcl flow/trunk_hold.tcl flow/rules.tcl $(PLATFORM)
 ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 ECO2_INPUTS := $(BUILD)/eco.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
-ECO3_INPUTS := $(BUILD)/eco2.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc flow/oce_func_margin.sdc $(PLATFORM)
-REROUTE_INPUTS := $(BUILD)/eco3.sha256 flow/reroute.tcl $(PLATFORM)
-MEND_INPUTS := $(BUILD)/reroute.sha256 $(BUILD)/eco3.sha256 flow/mend.sh flow/mend_restore.tcl flow/trunk_hold.tcl \
-  flow/reroute.tcl checks/rules_report.tcl flow/rules.tcl $(PLATFORM)
+REROUTE_INPUTS := $(BUILD)/eco2.sha256 flow/reroute.sh flow/reroute.tcl flow/rules.tcl $(PLATFORM)
+MEND_INPUTS := $(BUILD)/reroute.sha256 $(BUILD)/eco2.sha256 flow/mend.sh flow/mend_restore.tcl flow/trunk_hold.tcl \
+  flow/reroute.sh flow/reroute.tcl checks/rules_report.tcl flow/rules.tcl $(PLATFORM)
 ECO4_INPUTS := $(BUILD)/mend.sha256 flow/eco_vt.tcl flow/oce_func_margin.sdc $(PLATFORM)
 FINAL_INPUTS := $(BUILD)/eco4.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
@@ -45,7 +44,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place scan cts grt trunk route eco eco2 eco3 reroute mend eco4 final gds picture signoff ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt trunk route eco eco2 reroute mend eco4 final gds picture signoff ci-flow check-floorplan
 
 all: place
 
@@ -85,13 +84,10 @@ eco: route
 eco2: eco
 	$(call run_stage,eco2,$(ECO2_INPUTS),$(BUILD)/5_eco2.odb,OCE_ECO_IN=$(BUILD)/5_eco.odb OCE_ECO_OUT=$(BUILD)/5_eco2.odb OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
 
-# A third round, repairing to 10 ps more setup slack on core_clk than the first two
-# (flow/oce_func_margin.sdc), since each round's routed result has missed its repaired slack
-eco3: eco2
-	$(call run_stage,eco3,$(ECO3_INPUTS),$(BUILD)/5_eco3.odb,OCE_ECO_IN=$(BUILD)/5_eco2.odb OCE_ECO_OUT=$(BUILD)/5_eco3.odb OCE_ECO_SDC=flow/oce_func_margin.sdc OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
-
-reroute: eco3
-	$(call run_stage,reroute,$(REROUTE_INPUTS),$(BUILD)/5_reroute.odb,MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/reroute.tcl)
+# The detailed router once more with no net held, so that it sees and repairs what it could not
+# see beside the held trunk wires (flow/reroute.sh)
+reroute: eco2
+	$(call run_stage,reroute,$(REROUTE_INPUTS),$(BUILD)/5_reroute.odb,bash flow/reroute.sh $(BUILD)/5_eco2.odb $(BUILD)/5_reroute.odb $(BUILD)/reroute 1)
 
 # Trunk nets that the reroute laid below M6 put back as before it, with the nets beside them
 # routed again (flow/mend.sh)

@@ -12,7 +12,7 @@
 # 3. flow/mend_restore.tcl copies the named nets' wiring from the reroute's input, checks a window
 #    round each with the router's own check, and removes the wiring of every net beside one. A
 #    trunk net beside one whose wiring differs joins the list, and the session runs again.
-# 4. flow/reroute.tcl runs the detailed router on the result, if any net lost its wiring. The
+# 4. flow/reroute.sh runs the detailed router on the result, if any net lost its wiring. The
 #    router routes nets without wiring first and leaves routed nets alone until its later passes.
 # 5. The rules report on the result gives the count that the stage leaves. The stage fails if the
 #    report gives no count; a count above zero is left for the sign-off's own rules check.
@@ -61,7 +61,7 @@ if [ "$before" -gt 40 ]; then
   exit 1
 fi
 
-OCE_DB=$build/5_eco3.odb run checks/rules_report.tcl > "$dir/rules_source.txt" 2>&1 || true
+OCE_DB=$build/5_eco2.odb run checks/rules_report.tcl > "$dir/rules_source.txt" 2>&1 || true
 source_count=$(count "$dir/rules_source.txt")
 while read -r net; do
   if grep -q "^trunk_segment $net " "$dir/rules_source.txt"; then
@@ -74,7 +74,7 @@ echo "mend: $(wc -l < "$dir/nets.txt") nets to copy; the reroute's input counts 
 # Each session copies the listed nets; where it names further trunk nets to copy, they join the
 # list and a new session starts from the reroute's database again, up to three sessions
 for session in 1 2 3; do
-  OCE_MEND_IN=$build/5_reroute.odb OCE_MEND_FROM=$build/5_eco3.odb OCE_MEND_NETS=$dir/nets.txt \
+  OCE_MEND_IN=$build/5_reroute.odb OCE_MEND_FROM=$build/5_eco2.odb OCE_MEND_NETS=$dir/nets.txt \
     OCE_MEND_OUT=$dir/5_copied.odb OCE_MEND_DIR=$dir/restore_$session \
     run flow/mend_restore.tcl > "$dir/restore_$session.log" 2>&1 || { tail -30 "$dir/restore_$session.log"; exit 1; }
   grep "^mend:" "$dir/restore_$session.log"
@@ -99,9 +99,7 @@ fi
 
 # With no net beside a copied one, nothing is left to route
 if [ -s "$dir/restore_$session/unrouted.txt" ]; then
-  OCE_REROUTE_IN=$dir/5_copied.odb OCE_REROUTE_OUT=$dir/5_mend.odb \
-    run flow/reroute.tcl > "$dir/route.log" 2>&1 || { tail -30 "$dir/route.log"; exit 1; }
-  grep "^reroute:" "$dir/route.log"
+  bash flow/reroute.sh "$dir/5_copied.odb" "$dir/5_mend.odb" "$dir/route" 1
 else
   echo "mend: no net beside a copied net, so the router does not run"
   mv "$dir/5_copied.odb" "$dir/5_mend.odb"

@@ -1,0 +1,56 @@
+#!/bin/bash
+# Detailed routing of a routed database with nothing held (flow/reroute.tcl), in new sessions
+# until it finishes: used by the reroute stage and by the mend stage.
+#
+#   flow/reroute.sh IN OUT DIR FULL_LAST
+#
+# The router can stop in its first pass on a pin without an access point (DRT-1231), on nets
+# that nothing had changed. A router session that stopped keeps its memory, so each attempt is a
+# session of its own, from IN again. After a stop, the nets on every pin named so far lose their
+# wiring in the next session and are routed from their global routes. Two such sessions are
+# tried. With FULL_LAST=1 a last session then routes every signal net but the clock trunk nets
+# from its global route. Each session's log is DIR/session_N.log; the pins named are in
+# DIR/pins.txt.
+set -euo pipefail
+
+in=$1
+out=$2
+dir=$3
+full_last=$4
+mkdir -p "$dir"
+: > "$dir/pins.txt"
+
+last=3
+if [ "$full_last" != 1 ]; then
+  last=2
+fi
+for session in $(seq 1 $last); do
+  log=$dir/session_$session.log
+  full=0
+  if [ "$session" = 3 ]; then
+    full=1
+  fi
+  clear=""
+  if [ -s "$dir/pins.txt" ]; then
+    clear=$dir/pins.txt
+  fi
+  echo "reroute: session $session (every signal net but the trunk routed again: $full), log in $log"
+  if OCE_REROUTE_IN=$in OCE_REROUTE_OUT=$out OCE_REROUTE_DIR=$dir OCE_REROUTE_CLEAR=$clear \
+      OCE_REROUTE_FULL=$full MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/reroute.tcl > "$log" 2>&1; then
+    grep "^reroute:" "$log"
+    exit 0
+  fi
+  grep "^reroute:" "$log" || true
+  pins=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log")
+  if [ -z "$pins" ]; then
+    echo "reroute: session $session failed without DRT-1231"
+    tail -30 "$log"
+    exit 1
+  fi
+  echo "reroute: session $session stopped on pins without an access point:"
+  echo "$pins"
+  { cat "$dir/pins.txt"; echo "$pins"; } | sed '/^$/d' | sort -u > "$dir/pins.next"
+  mv "$dir/pins.next" "$dir/pins.txt"
+done
+echo "reroute: $last sessions, and the router still stopped"
+exit 1
