@@ -20,9 +20,9 @@ TRUNK_INPUTS := $(BUILD)/grt.sha256 flow/trunk.sh flow/trunk_route.tcl flow/trun
 ROUTE_INPUTS := $(BUILD)/trunk.sha256 flow/route.tcl flow/trunk_hold.tcl flow/rules.tcl $(PLATFORM)
 ECO_INPUTS := $(BUILD)/route.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
 ECO2_INPUTS := $(BUILD)/eco.sha256 flow/eco.tcl flow/eco_mend.tcl flow/trunk_hold.tcl flow/rules.tcl flow/oce_func.sdc $(PLATFORM)
-REROUTE_INPUTS := $(BUILD)/eco2.sha256 flow/reroute.sh flow/reroute.tcl flow/rules.tcl $(PLATFORM)
+REROUTE_INPUTS := $(BUILD)/eco2.sha256 flow/reroute.sh flow/reroute_pins.txt flow/reroute.tcl flow/rules.tcl $(PLATFORM)
 MEND_INPUTS := $(BUILD)/reroute.sha256 $(BUILD)/eco2.sha256 flow/mend.sh flow/mend_restore.tcl flow/trunk_hold.tcl \
-  flow/reroute.sh flow/reroute.tcl checks/rules_report.tcl flow/rules.tcl $(PLATFORM)
+  flow/reroute.sh flow/reroute_pins.txt flow/reroute.tcl checks/rules_report.tcl flow/rules.tcl $(PLATFORM)
 ECO4_INPUTS := $(BUILD)/mend.sha256 flow/eco_vt.tcl flow/oce_func_margin.sdc $(PLATFORM)
 FINAL_INPUTS := $(BUILD)/eco4.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py

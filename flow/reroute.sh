@@ -6,10 +6,11 @@
 #
 # The router can stop in its first pass on a pin without an access point (DRT-1231), on nets
 # that nothing had changed. A router session that stopped keeps its memory, so each attempt is a
-# session of its own, from IN again. After a stop, the nets on every pin named so far lose their
-# wiring in the next session and are routed from their global routes. Two such sessions are
-# tried. With FULL_LAST=1 a last session then routes every signal net but the clock trunk nets
-# from its global route. Each session's log is DIR/session_N.log; the pins named are in
+# session of its own, from IN again. The nets on the pins listed in flow/reroute_pins.txt, which
+# the router has named so on this layout, lose their wiring in the first session and are routed
+# from their global routes; after a stop, so do the nets on every pin named since. Three such
+# sessions are tried. With FULL_LAST=1 a last session then routes every signal net but the clock
+# trunk nets from its global route. Each session's log is DIR/session_N.log; the pins are in
 # DIR/pins.txt.
 set -euo pipefail
 
@@ -18,16 +19,16 @@ out=$2
 dir=$3
 full_last=$4
 mkdir -p "$dir"
-: > "$dir/pins.txt"
+grep -v '^#' flow/reroute_pins.txt | sed '/^$/d' | sort -u > "$dir/pins.txt"
 
-last=3
+last=4
 if [ "$full_last" != 1 ]; then
-  last=2
+  last=3
 fi
 for session in $(seq 1 $last); do
   log=$dir/session_$session.log
   full=0
-  if [ "$session" = 3 ]; then
+  if [ "$session" = 4 ]; then
     full=1
   fi
   clear=""
