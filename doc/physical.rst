@@ -370,14 +370,22 @@ spacing markers beside trunk wires and one short to a trunk net (closure pass 7)
 ``reroute`` after the last ECO round therefore runs the router once more with every net regular.
 It repairs those violations, and in doing so it routes parts of some trunk nets again below M6:
 the rules report counts 14 trunk segments on 7 nets on its database. Run record "Closure pass 7:
-threshold swap on the routed database" gives the figures.
+threshold swap on the routed database" gives the figures. The router keeps the wires of nets
+without a violation. On the mended RTL's layout it stopped in its first pass on pins without an
+access point (DRT-1231), on registers that no ECO round had touched (run record "RTL mend: reset
+windows of the AHB-Lite slave and the insert slots"). The stage (``flow/reroute.sh``) therefore
+removes the wiring of the nets on the pins that the router has named so on this layout
+(``flow/reroute_pins.txt``), so that they are routed from their global routes, and after a stop
+starts a new session from its input with the nets on the newly named pins added. After three
+such sessions, a last one routes every signal net but the trunk nets from its global route, as
+the ECO rounds do. The mend stage's routing runs the same way.
 
 Of the 84 trunk nets that the reroute changed, those 7 were the ones it left below M6, and 4 of
 them had no marker of the router's check on the reroute's input: the router re-laid them where
 it moved their pin connections or a neighbour. A stage ``mend`` after the reroute
 (``flow/mend.sh``) therefore puts each trunk net that the rules report names back as it was on
 the reroute's input, where the report counts none. It copies the net's wiring opcode by opcode
-from the last ECO round's database and compares the copy's segments and vias with the source
+from the reroute's input and compares the copy's segments and vias with the source
 (a copy made one database unit off stops the session, run ``mend-fault-1``). Once every net is
 copied, the router's own check reads a window round each; any other net that it names beside a
 copied net loses its wiring, and the detailed router routes those nets again around the trunk,
@@ -423,8 +431,8 @@ and a later session resumed from the newest of them. With the trunk nets held fi
 longer serves, since the held nets in such a snapshot have no regular wiring, so the route stage
 now runs in one session.
 
-The last setup and hold misses are fixed on the routed database by a scripted ECO in three rounds
-(stages ``eco``, ``eco2`` and ``eco3``), each on the database of the one before. A round extracts
+The last setup and hold misses are fixed on the routed database by a scripted ECO in two rounds
+(stages ``eco`` and ``eco2``), the second on the database of the first. A round extracts
 its input, splits the ``test_mode`` tree's nets whose extracted slew passes 240 ps into groups of
 at most 16 loads within 20 um, repairs slew, hold and setup by sizing, pin swaps and threshold
 flavours, and puts a buffer in front of any hold endpoint that repair leaves. Rebuffering is left
@@ -436,16 +444,19 @@ layout that left thousands of violations in its first pass and stopped twice on 
 an access point (runs ``mended-eco-1`` and ``mended-eco-2``, run record "RTL mend: reset windows
 of the AHB-Lite slave and the insert slots"). A round times its changed nets on placement
 estimates, so its routed result fell short of its repaired
-slack, by 30.3 ps in the first round and 16.5 ps in the second. The third round therefore repairs
-against the functional constraints with 10 ps more setup uncertainty on ``core_clk``. Run records
-"Closure pass 4" and "Closure pass 5" give each round's figures.
+slack, by 30.3 ps in the first round and 16.5 ps in the second. A third round, which repaired
+against the functional constraints with 10 ps more setup uncertainty on ``core_clk``, left the
+chain after the mended RTL's layout: with every net routed again, its result was no better than
+its input (setup -41.2 ps against -41.1 ps and TNS -4.6 ns against -2.9 ns on its constraints),
+and the threshold swap on its database ended 18 ps worse than on the second round's (runs ``mended-eco3-1``, ``vt-mended-4`` and ``vt-mended-5``). Run records "Closure
+pass 4" and "Closure pass 5" give each round's figures.
 
 The last stage on the routed database, ``eco4``, follows ``reroute`` and ``mend`` and changes no
-wire. In
-closure pass 6 the three rounds lost 43.2, 19 and 26 ps between their repaired and routed
-figures, and the routed result stayed 11.3 ps short at SS. The stage reads the failing setup paths against the same margin constraints on the extracted
-wires and swaps their logic cells to the SLVT twin, whose outline and pin shapes it compares with
-the cell's own. Clock network and sequential cells are left alone. A cell is swapped only where
+wire. In closure pass 6 the three rounds of that time lost 43.2, 19 and 26 ps between their
+repaired and routed figures, and the routed result stayed 11.3 ps short at SS. The stage reads
+the failing setup paths against the functional constraints with 10 ps more setup uncertainty on
+``core_clk`` (the margin constraints), on the extracted wires, and swaps their logic cells to
+the SLVT twin, whose outline and pin shapes it compares with the cell's own. Clock network and sequential cells are left alone. A cell is swapped only where
 its output keeps at least 15 ps of hold slack, and any swap on a path that then drops under 8 ps
 of hold is undone. Since the wires stay, the extracted parasitics stay valid, and the stage times
 the written database again in a fresh session and stops if its figures differ. Run record

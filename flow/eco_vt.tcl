@@ -1,11 +1,12 @@
 # Threshold swap ECO on the routed database (stage eco4)
 #
-# Each round of repair and incremental routing (stages eco to eco3) lost between 19 and 43 ps of
-# setup from its repaired figure to its routed one, since repair times the nets that it changes on
-# placement estimates and the router then lays them otherwise. This stage changes no wire: it
-# swaps cells on the failing setup paths to their SLVT twin, whose pins and outline are those of
-# the cell it replaces, so the routed wires and their extracted parasitics stay valid and the
-# timing read here is the timing of the database that it writes.
+# Each round of repair and routing (stages eco and eco2, and a third round that has since left
+# the chain) lost between 19 and 43 ps of setup from its repaired figure to its routed one, since
+# repair times the nets that it changes on placement estimates and the router then lays them
+# otherwise. This stage changes no wire: it swaps cells on the failing setup paths to their SLVT
+# twin, whose pins and outline are those of the cell it replaces, so the routed wires and their
+# extracted parasitics stay valid and the timing read here is the timing of the database that it
+# writes.
 #
 # A cell is swapped only where hold allows it: its output's hold slack must stay above the guard,
 # and after each round every hold miss that the swaps made is undone cell by cell.
