@@ -85,9 +85,10 @@ eco2: eco
 	$(call run_stage,eco2,$(ECO2_INPUTS),$(BUILD)/5_eco2.odb,OCE_ECO_IN=$(BUILD)/5_eco.odb OCE_ECO_OUT=$(BUILD)/5_eco2.odb OCE_ECO_ROUTE_END_ITER=30 MALLOC_ARENA_MAX=8 nice openroad -no_init -exit flow/eco.tcl)
 
 # The detailed router once more with no net held, so that it sees and repairs what it could not
-# see beside the held trunk wires (flow/reroute.sh)
+# see beside the held trunk wires: every signal net but the trunk nets routed again from its
+# global route (flow/reroute.sh)
 reroute: eco2
-	$(call run_stage,reroute,$(REROUTE_INPUTS),$(BUILD)/5_reroute.odb,bash flow/reroute.sh $(BUILD)/5_eco2.odb $(BUILD)/5_reroute.odb $(BUILD)/reroute 1)
+	$(call run_stage,reroute,$(REROUTE_INPUTS),$(BUILD)/5_reroute.odb,bash flow/reroute.sh $(BUILD)/5_eco2.odb $(BUILD)/5_reroute.odb $(BUILD)/reroute full)
 
 # Trunk nets that the reroute laid below M6 put back as before it, with the nets beside them
 # routed again (flow/mend.sh)

@@ -373,12 +373,14 @@ the rules report counts 14 trunk segments on 7 nets on its database. Run record 
 threshold swap on the routed database" gives the figures. The router keeps the wires of nets
 without a violation. On the mended RTL's layout it stopped in its first pass on pins without an
 access point (DRT-1231), on registers that no ECO round had touched (run record "RTL mend: reset
-windows of the AHB-Lite slave and the insert slots"). The stage (``flow/reroute.sh``) therefore
-removes the wiring of the nets on the pins that the router has named so on this layout
-(``flow/reroute_pins.txt``), so that they are routed from their global routes, and after a stop
-starts a new session from its input with the nets on the newly named pins added. After three
-such sessions, a last one routes every signal net but the trunk nets from its global route, as
-the ECO rounds do. The mend stage's routing runs the same way.
+windows of the AHB-Lite slave and the insert slots"), three times even with the nets on the
+named pins routed from their global routes in a new session. The stage (``flow/reroute.sh``)
+therefore routes every signal net but the trunk nets from its global route, as the ECO rounds do,
+with the trunk nets regular. The mend stage's routing stays incremental: it removes the wiring of
+the nets on the pins that the router has named so on this layout (``flow/reroute_pins.txt``), so
+that they are routed from their global routes, and after a stop starts a new session from its
+input with the nets on the newly named pins added. After three such sessions, a last one routes
+as the reroute stage does.
 
 Of the 84 trunk nets that the reroute changed, those 7 were the ones it left below M6, and 4 of
 them had no marker of the router's check on the reroute's input: the router re-laid them where

@@ -99,7 +99,7 @@ fi
 
 # With no net beside a copied one, nothing is left to route
 if [ -s "$dir/restore_$session/unrouted.txt" ]; then
-  bash flow/reroute.sh "$dir/5_copied.odb" "$dir/5_mend.odb" "$dir/route" 1
+  bash flow/reroute.sh "$dir/5_copied.odb" "$dir/5_mend.odb" "$dir/route" incremental
 else
   echo "mend: no net beside a copied net, so the router does not run"
   mv "$dir/5_copied.odb" "$dir/5_mend.odb"

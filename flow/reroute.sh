@@ -2,30 +2,37 @@
 # Detailed routing of a routed database with nothing held (flow/reroute.tcl), in new sessions
 # until it finishes: used by the reroute stage and by the mend stage.
 #
-#   flow/reroute.sh IN OUT DIR FULL_LAST
+#   flow/reroute.sh IN OUT DIR MODE
 #
-# The router can stop in its first pass on a pin without an access point (DRT-1231), on nets
-# that nothing had changed. A router session that stopped keeps its memory, so each attempt is a
-# session of its own, from IN again. The nets on the pins listed in flow/reroute_pins.txt, which
-# the router has named so on this layout, lose their wiring in the first session and are routed
-# from their global routes; after a stop, so do the nets on every pin named since. Three such
-# sessions are tried. With FULL_LAST=1 a last session then routes every signal net but the clock
-# trunk nets from its global route. Each session's log is DIR/session_N.log; the pins are in
-# DIR/pins.txt.
+# MODE full: one session that routes every signal net but the clock trunk nets from its global
+# route, as the ECO rounds do. On the mended RTL's layout, incremental sessions on the second ECO
+# round's database stopped three times (runs mended-reroute-2 and mended-reroute-3), so the
+# reroute stage routes so.
+#
+# MODE incremental: the router keeps the wires of nets without a violation. It can stop in any
+# pass on a pin without an access point (DRT-1231), on nets that nothing had changed. A router
+# session that stopped keeps its memory, so each attempt is a session of its own, from IN again.
+# The nets on the pins listed in flow/reroute_pins.txt, which the router has named so on this
+# layout, lose their wiring in the first session and are routed from their global routes; after
+# a stop, so do the nets on every pin named since. After three such sessions a last one routes
+# as in MODE full.
+#
+# Each session's log is DIR/session_N.log; the pins are in DIR/pins.txt.
 set -euo pipefail
 
 in=$1
 out=$2
 dir=$3
-full_last=$4
+mode=$4
 mkdir -p "$dir"
 grep -v '^#' flow/reroute_pins.txt | sed '/^$/d' | sort -u > "$dir/pins.txt"
 
-last=4
-if [ "$full_last" != 1 ]; then
-  last=3
-fi
-for session in $(seq 1 $last); do
+case $mode in
+  full) first=4 ;;
+  incremental) first=1 ;;
+  *) echo "reroute: MODE is full or incremental, not '$mode'"; exit 1 ;;
+esac
+for session in $(seq $first 4); do
   log=$dir/session_$session.log
   full=0
   if [ "$session" = 4 ]; then
@@ -53,5 +60,5 @@ for session in $(seq 1 $last); do
   { cat "$dir/pins.txt"; echo "$pins"; } | sed '/^$/d' | sort -u > "$dir/pins.next"
   mv "$dir/pins.next" "$dir/pins.txt"
 done
-echo "reroute: $last sessions, and the router still stopped"
+echo "reroute: the router stopped in every session"
 exit 1

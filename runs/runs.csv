@@ -142,3 +142,7 @@ pins-probe-1,probe: the four scan registers named by DRT-1231 in runs mended-eco
 vt-mended-5,trial: flow/eco_vt.tcl of 9f508cc on the mended-eco3-1 database (before the reroute) against the margin constraints (setup -41.2 ps and -4.6 ns on 343 endpoints; 155 logic cells to SLVT in six rounds; then six gate rounds: 90 gate swaps kept; 48 scan predecessors slowed; setup -31.0 ps; TNS -1541.4 ps on 155 endpoints; hold 8.7 ps; worst endpoints stack registers of u_walker[0] from stage3_context; fresh session agrees; 22 min),-31.0,-1541,8.7,,,
 reroute-ap-1,trial: the reroute stage's routing on the mended-eco3-1 database with the stored access points of all 554843 signal pins cleared first (outside the chain; the first pass counted as in mended-reroute-1 (295 violations at 70%; 448 at 90%) and stopped on the same two pins with DRT-1231; no database),,,,,,
 ci-19,CI rehearsal: .ci/run in a fresh clone of a3cc94f with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 19 min 37 s),,,,,,
+mended-reroute-2,reroute stage of 0dea390 (flow/reroute.sh) on the mended-eco2-1 database: session 1 (incremental; nothing cleared) stopped on DRT-1231 on SE of u_walker[0].u_walker.stage2_offset[1][15] (net24601; 311 violations at 50% of the first pass); session 2 with net24601 routed from its global route stopped on D of u_walker[0].u_walker.g_stack[1].g_level[4].minimum[14] (425 violations at 80%); stopped by hand at 40 min before its full-route session; no database,,,,,,
+vt-mended-6,trial: a variant of flow/eco_vt.tcl (not committed) whose gate step also slows the cell driving a register input that lacks hold where that input and the cell's output keep 30 ps of setup room; on the vt-mended-1 database against the margin constraints: 41 hold-path cells slowed; setup -13.1 ps; TNS -216.7 ps on 49 endpoints; hold 8.7 ps (against -13.1 ps and -217.3 ps in vt-mended-4: no gain; not kept; 15 min),-13.1,-217,8.7,,,
+vt-mended-7,trial: vt-mended-6's variant with scan registers on failing paths also swapped to SLVT (not committed); on the vt-mended-1 database against the margin constraints: 121 registers swapped (setup -22.4 to -21.8 ps; TNS -1398.5 to -880.4 ps); the gate step then refused 35 of 45 gates for hold in its first round and ended at setup -30.1 ps; TNS -556.8 ps on 73 endpoints; hold 8.7 ps; fresh session agrees (worse than vt-mended-4; not kept; 16 min),-30.1,-557,8.7,,,
+mended-reroute-3,reroute stage of 74634d0 on the mended-eco2-1 database with the nets on three listed pins (net24601; net24895; net5524) routed from their global routes in session 1: the first pass finished (514 violations; 20 min); the second left 486; the third stopped on DRT-1231 on D of u_walker[3].u_walker.g_stack[1].g_level[3].mask[7]; stopped by hand at the start of session 2 (44 min in all); no database,,,,,,
