@@ -269,6 +269,63 @@ the margin constraints from -41.2 ps to -31.0 ps and TNS from -4.6 to -1.54 ns, 
 database (``vt-mended-4``), as the third round's routing left it worse. The worst endpoints are
 again stack registers of ``u_walker[0]`` launched from ``stage3_context``.
 
+The chain after the second round
+--------------------------------
+
+The third round left the chain (commit ``0dea390``): its routed result was no better than its
+input, and the threshold swap ended 18 ps worse on its database than on the second round's. The
+reroute stage therefore takes the second round's database, and the mend stage copies trunk wiring
+from there.
+
+The reroute stage's incremental routing stopped on DRT-1231 again on that database, on other
+pins each time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets routed from their global routes first
+     - Result
+   * - ``mended-reroute-2``, session 1
+     - none
+     - stopped at 50% of the first pass on SE of ``u_walker[0].u_walker.stage2_offset[1][15]``
+       (``net24601``, which the first ECO round's attempts had named too)
+   * - ``mended-reroute-2``, session 2
+     - ``net24601``
+     - stopped at 80% of the first pass on D of
+       ``u_walker[0].u_walker.g_stack[1].g_level[4].minimum[14]``, which the reroute of the third
+       round's database had named too
+   * - ``mended-reroute-3``, session 1
+     - the nets on the three pins named on this layout so far (commit ``74634d0``)
+     - first pass finished with 514 violations in 20 min, the second left 486, and the third
+       stopped on D of ``u_walker[3].u_walker.g_stack[1].g_level[3].mask[7]``
+
+Each named pin is on a register that no round had changed. A new session after each stop costs
+the 20 minutes of a first pass, and the incremental passes did not converge quickly (514, then
+486), so the reroute stage now routes every signal net but the trunk nets from its global route,
+with the trunk nets regular and their wires kept (commit ``364270b``), as the ECO rounds do
+with the trunk held. The mend stage's routing stays incremental, since it must keep the copied
+trunk wiring: it clears the nets on the four pins named so far (``flow/reroute_pins.txt``) and
+tries three sessions before a full route.
+
+Two variants of the threshold swap's gate step were tried on the second round's database with
+the logic-cell swap done (the input of ``vt-mended-4``), and neither was kept:
+
+- ``vt-mended-6``: where a gate's registers lack hold on an input other than SI, the cell that
+  drives that input is slowed one flavour, where the input and the cell's output keep 30 ps of
+  setup room. 41 such cells were slowed, and the result equalled ``vt-mended-4`` (-13.1 ps,
+  TNS -216.7 ps against -217.3 ps, 49 endpoints): the gates left in front of the worst endpoints
+  are held back by the failing registers themselves.
+- ``vt-mended-7``: the same, with the scan registers on failing paths also swapped to SLVT. The
+  121 register swaps took TNS from -1398.5 to -880.4 ps but setup only from -22.4 to -21.8 ps,
+  and the faster registers left less hold for the gate step, which refused 35 of 45 gates in its
+  first round and ended at -30.1 ps (73 endpoints).
+
+The worst path of ``vt-mended-4`` runs from ``u_walker[0].u_walker.stage3_context`` (SDFHx4,
+SLVT) through 35 SLVT cells, 10 of them buffers and the last four of those (132 ps) the ones that
+carry the value to the stack registers, to ``minimum[11]`` of stack entry 1, level 4 (SDFHx1,
+LVT), whose clock gate is already LVT.
+
 The newest picture of the mended layout is the routed database of run ``mended-eco3-1``
 (``runs/mended_eco3.png``, drawn by ``flow/picture.py`` from its DEF): every signal net routed,
 the macro row at the top and the logic band below it. The earlier picture is the placement of
