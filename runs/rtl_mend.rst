@@ -326,12 +326,43 @@ SLVT) through 35 SLVT cells, 10 of them buffers and the last four of those (132 
 carry the value to the stack registers, to ``minimum[11]`` of stack entry 1, level 4 (SDFHx1,
 LVT), whose clock gate is already LVT.
 
-The newest picture of the mended layout is the routed database of run ``mended-eco3-1``
-(``runs/mended_eco3.png``, drawn by ``flow/picture.py`` from its DEF): every signal net routed,
-the macro row at the top and the logic band below it. The earlier picture is the placement of
-run ``mended-place``
-(``runs/mended_place.png``, written by the placement stage's picture step in
-``flow/place.tcl``): the same macro row and logic band as the final layout of closure pass 8.
+The full reroute (run ``mended-reroute-4``) removed the wiring of 158,724 signal nets and kept
+the 179 trunk nets, regular, with their wires. The router took seven passes (28,816, 3,611,
+2,001, 59, 6, 6 and 0 violations) in 1 h 35 min, at the 47.8 GB peak of every full route, and
+left 0 violations. Against the third round's full route (28,294, 5,061, 3,462, 97, ...), its
+later passes left fewer.
+
+The mend stage's rules report then counted 13 trunk segments below M6 on the reroute's database,
+on 9 nets, and 0 on its input. The stage copied the 9 nets' wiring from the input; the router's
+check of a window round each named one other net beside each of four of them, and those 4 nets
+lost their wiring (run ``mended-mend-1``). Its incremental routing, with the nets on the four
+listed pins routed from their global routes as well, stopped 8 minutes into its first pass on
+the SE pin of ``u_walker[3].u_walker.stage3_total[0][3]``, another register that nothing had
+changed. The second session, with that net added, finished its first pass with 58 violations,
+and its later passes left 10 and then 0, in 42 min 30 s of routing (1 h 8 min for the stage). That
+fifth pin is not in ``flow/reroute_pins.txt``: the list is an input of the reroute and mend
+stages, and adding it would have made both run again. The rules report on the stage's database
+counts 3 trunk segments below M6, on ``fabric_clk`` (M4 and M5, 1.8 um) and
+``clknet_0_fabric_clk`` (M5, 4.2 um), two of the copied nets whose pin connections the router
+laid again (run ``mended-mend-1``); the target is 0.
+
+The full reroute cost setup. The threshold swap stage read -42.4 ps and -7.89 ns on 546 endpoints
+on the mend's database against the margin constraints, where the second round's database had
+read -41.1 ps and -2.9 ns. It swapped 449 logic cells to SLVT, which moved the worst path not at
+all (every cell on it is SLVT already) and TNS to -5.62 ns, then slowed 105 clock gates and 50
+scan predecessors: setup -32.6 ps, TNS -2.66 ns on 203 endpoints, hold 8.4 ps, and the fresh
+session agrees (run ``mended-eco4-1``). Against the functional constraints that is about
+-22.6 ps, the margin file's 10 ps taken off; the sign-off's own figure is below. The worst path
+is again ``u_walker[0].u_walker.stage3_context`` to a stack register's ``minimum[11]``, now of
+entry 0, level 0, behind a gate that is LVT already. The final and GDS stages took 55 s
+(run ``mended-final-1``).
+
+The final database of the mended layout is drawn in ``runs/mended_final.png`` (run
+``mended-final-1``, ``make picture`` from its DEF). Earlier pictures are the routed database of
+run ``mended-eco3-1`` (``runs/mended_eco3.png``, drawn by ``flow/picture.py`` from its DEF) and
+the placement of run ``mended-place`` (``runs/mended_place.png``, written by the placement stage's
+picture step in ``flow/place.tcl``), with the same macro row and logic band as the final layout
+of closure pass 8.
 
 Not run
 -------

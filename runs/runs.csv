@@ -146,3 +146,7 @@ mended-reroute-2,reroute stage of 0dea390 (flow/reroute.sh) on the mended-eco2-1
 vt-mended-6,trial: a variant of flow/eco_vt.tcl (not committed) whose gate step also slows the cell driving a register input that lacks hold where that input and the cell's output keep 30 ps of setup room; on the vt-mended-1 database against the margin constraints: 41 hold-path cells slowed; setup -13.1 ps; TNS -216.7 ps on 49 endpoints; hold 8.7 ps (against -13.1 ps and -217.3 ps in vt-mended-4: no gain; not kept; 15 min),-13.1,-217,8.7,,,
 vt-mended-7,trial: vt-mended-6's variant with scan registers on failing paths also swapped to SLVT (not committed); on the vt-mended-1 database against the margin constraints: 121 registers swapped (setup -22.4 to -21.8 ps; TNS -1398.5 to -880.4 ps); the gate step then refused 35 of 45 gates for hold in its first round and ended at setup -30.1 ps; TNS -556.8 ps on 73 endpoints; hold 8.7 ps; fresh session agrees (worse than vt-mended-4; not kept; 16 min),-30.1,-557,8.7,,,
 mended-reroute-3,reroute stage of 74634d0 on the mended-eco2-1 database with the nets on three listed pins (net24601; net24895; net5524) routed from their global routes in session 1: the first pass finished (514 violations; 20 min); the second left 486; the third stopped on DRT-1231 on D of u_walker[3].u_walker.g_stack[1].g_level[3].mask[7]; stopped by hand at the start of session 2 (44 min in all); no database,,,,,,
+mended-reroute-4,reroute stage of 364270b (flow/reroute.sh full) on the mended-eco2-1 database: wiring of 158724 signal nets removed and routed from their global routes with the 179 trunk nets regular and kept; seven passes (28816; 3611; 2001; 59; 6; 6; 0 violations); 0 router violations; 1 h 35 min of routing (1 h 40 min for the stage); 47.8 GB peak,,,,,0,
+mended-mend-1,mend stage of 364270b on mended-reroute-4: the rules report counted 13 trunk segments below M6 on 9 nets (0 on the reroute's input); 9 nets copied; the router's check named one net beside each of 4 of them; incremental routing of those 4 and the nets on the 4 listed pins: session 1 stopped 8 min into its first pass on DRT-1231 on SE of u_walker[3].u_walker.stage3_total[0][3] (net24884); session 2 with that net added: 58; then 10 violations and 0 after its later passes (42 min 30 s; 47.8 GB peak); rules report after the mend: 3 trunk segments below M6 on fabric_clk and clknet_0_fabric_clk (M4 and M5; before: 13); 1 h 8 min for the stage,,,,,0,
+mended-eco4-1,threshold swap stage (flow/eco_vt.tcl of 364270b) on mended-mend-1 against the margin constraints: setup -42.4 to -32.6 ps; TNS -7888.2 to -2660.9 ps; failing endpoints 546 to 203; hold 8.4 ps; 449 cells to SLVT (WNS unchanged by them); 105 gate swaps kept; 50 scan predecessors slowed; fresh session agrees; worst path u_walker[0].u_walker.stage3_context to g_stack[0].g_level[0].minimum[11] (gate already LVT); 17 min 42 s,-32.6,-2661,8.4,,,
+mended-final-1,final and gds stages of 364270b on mended-eco4-1: 969062 filler instances; GDS with 1132781 cell instances and 1814037 vias; 55 s for both,,,,,,

@@ -6,32 +6,27 @@ five-nearest-neighbour queries against it while new points are inserted, at 800 
 ASAP7. The top level is `oce`, implemented flat, with query and insert streams on the west
 edge, results on the east and an AHB-Lite slave for configuration on the south.
 
-![final layout](runs/closure8_final.png)
+![final layout](runs/mended_final.png)
 
-The picture is the final database of closure pass 8 (run `eco4-4` with fill, run record "Closure
-pass 8: trunk nets put back after the reroute"): the macro row along the north edge, the logic
-band below it, the insert queue macro at the west end.
+The picture is the final database of the mended RTL (run `mended-final-1`, drawn by `make
+picture` from its DEF, run record "RTL mend: reset windows of the AHB-Lite slave and the insert
+slots"): the macro row along the north edge, the logic band below it, the insert queue macro at
+the west end. The final database of closure pass 8, of the RTL before the mend, is
+`runs/closure8_final.png`.
 
-**Status: not signed off, and no layout of the present RTL yet.** Commit `2ec8c42` changed the
-RTL: the AHB-Lite slave refuses a transfer from the first `fabric_clk` edge after either reset
-pin falls, and a dropped insert no longer leaves `insert_ready` throttled (run record "RTL mend:
-reset windows of the AHB-Lite slave and the insert slots"). The bench passes on it (run `fn-1`).
-The new RTL is being taken through the whole flow from synthesis (runs `mended-*`; see What is
-open). Every layout figure in this README is of the RTL before that change: the newest whole
-sign-off is run `whole-10`, `make signoff SIGNOFF_ARGS="--record -j 6"` in a fresh clone of
-commit `7d94ae7` (closure pass 8, not tagged), which kept every stage by its input stamps (run
-record "Closure pass 8: trunk nets put back after the reroute"). Release 1.2 (tag `v1.2`) is the
-final database of closure pass 7.
+**Status: not signed off.** Commit `2ec8c42` changed the RTL: the AHB-Lite slave refuses a
+transfer from the first `fabric_clk` edge after either reset pin falls, and a dropped insert no
+longer leaves `insert_ready` throttled (run record "RTL mend: reset windows of the AHB-Lite slave
+and the insert slots"). The bench passes on it (run `fn-1`). The mended RTL now has a routed
+layout and a GDS, built by every stage from synthesis in a clone whose stage inputs are those of
+commit `364270b` (runs `mended-*`), and its whole sign-off is run `whole-11` (see "The mended
+RTL's layout" below). @@VERDICT@@
 
-- The sign-off command's verdict is **SIGNOFF OPEN**. 27 checks pass, among them setup (+10.3 ps
-  at SS), hold (+7.2 ps at FF), drc, lvs and electrical (excerpt `runs/whole10_signoff.txt`). Only
-  the sustained rate goal stays open, under its row in `signoff/pending`.
-- Of the project's own checks, the rules report (0 trunk segments below M6, 0 reserved-track
-  shapes, 0 unpadded cells), utilization, SLVT share, reset X, scan shift and the views pass. The
-  clock tree insertion at SS (380.0 ps against 350 ps) misses, so `make signoff` fails
-  (`signoff: failed: clock-tree`).
-- No release run has judged closure pass 8. The release run of release 1.2 (`release-1.2-bars`)
-  is **SIGNOFF FAIL**, on the rate goal alone, since the release bars allow nothing open.
+The figures under "Targets and results" are those of the RTL before the mend (run `whole-10`,
+`make signoff SIGNOFF_ARGS="--record -j 6"` in a fresh clone of commit `7d94ae7`, closure pass 8,
+not tagged), except where a row names a run of the mended RTL. That run gave SIGNOFF OPEN (27
+checks pass, only the rate goal open), and its `make signoff` failed on the clock tree's insertion
+at SS. Release 1.2 (tag `v1.2`) is the final database of closure pass 7.
 
 The stages from synthesis to global routing are those that closure pass 3 built from an empty
 build folder at commit `11857c4`. Closure pass 6 added the `trunk` stage, which routes the clock
@@ -42,12 +37,21 @@ held (0 violations; the layout checks pass), and `eco4`, which swaps cells on th
 paths to SLVT without changing a wire (setup from -11.3 ps to +10.1 ps by the sign-off command).
 Closure pass 8 added the `mend` stage between them: the 7 trunk nets that the reroute laid below
 M6 get back their wiring from before it, and the one signal net beside them is routed again (the
-rules report from 14 to 0). A build from an empty folder (run `clean-1`) has reproduced every
+rules report from 14 to 0). For the mended RTL the third ECO round left the chain, and the
+reroute stage routes every signal net but the trunk nets from its global route, since
+incremental routing stopped on pins without an access point. A build from an empty folder (run `clean-1`) has reproduced every
 database up to the trunk stage byte for byte; `make signoff` with `build/` empty has not yet run
 to the end (see What is open). Releases 1.2, 1.1 and 1.0 (tags `v1.2`, `v1.1`, `v1.0`) keep
 their own records and pending rows.
 
 Each miss is listed below with its figure, cause and attempts, and in `signoff/pending`.
+
+## The mended RTL's layout
+
+Every figure here is of the databases that the chain built at commit `364270b` from the RTL of
+`2ec8c42` (run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots").
+
+@@MENDED_TABLE@@
 
 ## Targets and results
 
@@ -191,43 +195,37 @@ Its record is "Release 1.0: the whole sign-off and the release run".
 
 ## What is open
 
-- **The layout of the present RTL.** The RTL of `2ec8c42` is being taken through every stage
-  from synthesis to the GDS in a clone whose stage inputs are those of this commit (runs
-  `mended-*`, run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots").
-  It has no routed, signed-off layout yet: the chain stops at the reroute stage. The new netlist
-  starts worse than the last one: ABC's downsizing relaxes every path up to the delay that its
-  upsizing leaves, 926 ps on the new netlist against 856 ps on the old, so placement ended at
-  -83.2 ps (-30.0 ps before) and global routing at -38.2 ps with -0.96 ns TNS (-24.8 ps and
-  -0.18 ns before). Detailed routing left one short beside a held trunk net (-41.8 ps
-  extracted). Routing only the changed nets in the first ECO round failed twice (runs
-  `mended-eco-1` and `mended-eco-2`: pins without access points, retries that outgrew memory),
-  so each ECO round now routes every signal net but the held trunk again from its global route.
-  The first round reached -23.5 ps with hold at +8.8 ps (run `mended-eco-3`); the second read
-  -31.1 ps and the third -41.2 ps against its margin constraints, since each full route moves the
-  wiring more than the round's repair (runs `mended-eco2-1`, `mended-eco3-1`). The reroute stage,
-  which routes incrementally, then stopped on two pins without an access point, on registers that
-  no round had touched (runs `mended-reroute-1`, `pins-probe-1`); its cause in the router is not
-  known, and clearing the stored access points first did not help (trial `reroute-ap-1`). The
-  threshold swap stage now also slows the clock gates in front of failing endpoints,
-  and the scan predecessors of their registers, to a higher threshold flavour where the other
-  paths allow it. In trials outside the chain on the second round's database it took setup
-  against the margin constraints from -41.1 ps to -13.1 ps (about -3 ps against the functional
-  constraints, not timed) with hold at +8.7 ps (runs `vt-mended-1` to `vt-mended-4`), and on the
-  third round's database from -41.2 ps to -31.0 ps (run `vt-mended-5`), as that round's routing
-  left it worse. The newest picture of the mended layout is the routed database of
-  the third round (`runs/mended_eco3.png`, run `mended-eco3-1`, drawn by `flow/picture.py` from
-  its DEF). The ECO rounds ran at `c602689`; the threshold swap trials `vt-mended-4` and
-  `vt-mended-5` at `9f508cc` (`vt-mended-4` first on the same script before a refactor, with the
-  same figures). Next: a reroute that finishes (a full route
-  from the global routes, as in the ECO rounds), then the mend, the threshold swap, the GDS,
-  `make signoff SIGNOFF_ARGS=--record` and a release run.
-  No release run has judged closure pass 8 or anything later; the last one (`release-1.2-bars`)
-  fails on the rate goal alone. The whole flow takes about 8 hours and the sign-off about 2, more
-  than one working session. Run `clean-1` rebuilt synthesis to the trunk stage of the RTL before
-  the mend from an empty folder and reproduced each database byte for byte.
-- Setup meets at SS by 10.3 ps and hold by 7.2 ps (at FF), both thin. The SoC's flat timing,
-  with its own wires at the block's pins, can read the block's own paths a few picoseconds
-  differently; the integration notes give the margins.
+- **Timing of the mended RTL's layout.** The mended RTL's netlist starts worse than the last
+  one: ABC's downsizing relaxes every path up to the delay that its upsizing leaves, 926 ps on
+  the new netlist against 856 ps on the old, so placement ended at -83.2 ps (-30.0 ps before) and
+  global routing at -38.2 ps with -0.96 ns TNS (-24.8 ps and -0.18 ns before). Each ECO round now
+  routes every signal net but the held trunk again from its global route, since routing only the
+  changed nets failed (runs `mended-eco-1` and `mended-eco-2`). The first round reached -23.5 ps
+  (run `mended-eco-3`), the second -31.1 ps (`mended-eco2-1`); a third round gained nothing and
+  left the chain (`mended-eco3-1`, at commit `c602689`). Incremental rerouting of the second
+  round's database stopped on pins without an access point, on registers that nothing had
+  changed, three times (runs `mended-reroute-1` to `-3`); the cause in the router is not known.
+  The reroute stage therefore routes every signal net but the trunk nets again (run
+  `mended-reroute-4`, 0 violations), and that cost setup: the threshold swap started from
+  -42.4 ps against the margin constraints and ended at -32.6 ps with -2.66 ns TNS on 203
+  endpoints (run `mended-eco4-1`), where its trial on the second round's own wiring had reached
+  -13.1 ps (`vt-mended-4`). The worst paths run from `u_walker[0]`'s `stage3_context` through
+  35 SLVT cells to the stack registers, whose clock gates have no hold left for a slower flavour.
+  Two variants of the gate step were tried and gave nothing (`vt-mended-6`, `vt-mended-7`).
+  Next: repair setup on the rerouted database before the swap (an ECO round after the reroute),
+  or restructure the path from `stage3_context` to the stack in the RTL.
+- **The trunk count of the mended RTL's layout.** The mend stage copied 9 trunk nets back and
+  routed 5 nets beside them again, but the router laid the pin connections of `fabric_clk` and
+  `clknet_0_fabric_clk` again below M6: the rules report counts 3 trunk segments against 0 (run
+  `mended-mend-1`). The mend stage's own incremental routing stopped once on a fifth pin without
+  an access point; that pin is not yet in `flow/reroute_pins.txt`, whose change would make the
+  reroute and the mend run again.
+- **Release of the mended RTL.** No release run has judged the mended RTL, and no tag carries
+  it. The whole flow takes more than 8 hours and the sign-off more than one, so a change to a
+  stage costs a working session.
+- On the RTL before the mend, setup met at SS by 10.3 ps and hold by 7.2 ps (at FF), both thin.
+  The SoC's flat timing, with its own wires at the block's pins, can read the block's own paths a
+  few picoseconds differently; the integration notes give the margins.
 - The clock tree misses its insertion limit at SS only (380.0 ps against 350 ps; 305.7 ps at TT
   and 269.2 ps at FF pass, and skew passes at every corner). Three attempts are recorded:
   leaf-level clock gates, a buffered trunk from the pin with the chains reordered by leaf
