@@ -11,7 +11,10 @@ Argentino-OCE interface document, and the sizes and margins behind the figures h
 in the Physical plan.
 
 Measured figures come from the final database of closure pass 8 (run ``eco4-4``), judged by its
-whole sign-off (run ``whole-10`` at commit ``7d94ae7``), which is not signed off. Release 1.2 (run
+whole sign-off (run ``whole-10`` at commit ``7d94ae7``), which is not signed off. That database
+holds the RTL before the mend of commit ``2ec8c42`` (run record "RTL mend: reset windows of the
+AHB-Lite slave and the insert slots"); the mended RTL's layout misses setup and is not yet a
+hand-off, so these figures stay those of closure pass 8 until it is. Release 1.2 (run
 ``whole-8``) differs from it in the wiring of 7 clock trunk nets and of one signal net beside them, and in
 the cells that the threshold swap chose. Every timing figure at the slow and fast corners
 that involves an SRAM macro is an estimate, because the kit has typical views only for the

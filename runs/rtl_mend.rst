@@ -346,7 +346,7 @@ counts 3 trunk segments below M6, on ``fabric_clk`` (M4 and M5, 1.8 um) and
 ``clknet_0_fabric_clk`` (M5, 4.2 um), two of the copied nets whose pin connections the router
 laid again (run ``mended-mend-1``); the target is 0.
 
-The full reroute cost setup. The threshold swap stage read -42.4 ps and -7.89 ns on 546 endpoints
+The threshold swap stage read -42.4 ps and -7.89 ns on 546 endpoints
 on the mend's database against the margin constraints, where the second round's database had
 read -41.1 ps and -2.9 ns. It swapped 449 logic cells to SLVT, which moved the worst path not at
 all (every cell on it is SLVT already) and TNS to -5.62 ns, then slowed 105 clock gates and 50
@@ -364,12 +364,39 @@ the placement of run ``mended-place`` (``runs/mended_place.png``, written by the
 picture step in ``flow/place.tcl``), with the same macro row and logic band as the final layout
 of closure pass 8.
 
+The whole sign-off
+------------------
+
+Run ``whole-11`` is ``signoff run signoff/oce.toml -j 10 --record`` on the final database and GDS
+of run ``mended-final-1``, in the chain's clone at ``364270b`` on cores 0 to 9, with the project's
+own checks (run ``own-mended-1``) and the CI rehearsal of ``683a2ad`` (run ``ci-20``) beside it.
+
+The run was stopped by hand 1 h 14 min in, to land the working session before its end, so it gave
+no verdict and wrote nothing to ``runs/signoff.csv``. By then these checks had judged:
+
+- pass: lock, size, design, structure, bench (16 of 16), coverage, placement, equiv, crossings,
+  grid, lvs (metal and vias traced to the cells' pins), gatesim (24 of 24), mutants, drc, rtl,
+  parasitics, corners and power.
+- fail: slack, on setup at SS in the functional mode only: -22.6 ps from
+  ``u_walker[0].u_walker.stage3_context`` to ``g_stack[0].g_level[0].minimum[11]``, with 116 of
+  40,565 endpoints missing by 1.022 ns in all. Every hold item passes. That agrees with the
+  threshold swap's -32.6 ps against the margin constraints, which add 10 ps of uncertainty.
+- fail: electrical, on data slew only: 3 pins over 320 ps at SS (worst ``place15707/A``,
+  323.7 ps) and 13 at FF (worst ``_161883_/A2``, 327.6 ps), in both modes. The ECO rounds
+  repair slew before they route; the reroute and the mend after them route without repair.
+- not judged: macros, routing, ir, clocks, sdc, constrained, exceptions and goals.
+
+The own checks beside it (run ``own-mended-1``): the rules report counts 3 trunk segments below
+M6, 0 reserved-track shapes and 0 unpadded cells (fail); the clock tree's insertion at SS is
+383.4 ps against 350 ps with 76.9 ps of skew (fail), and FF (272.4 and 64.1 ps) and TT (308.8 and
+67.9 ps) pass. The CI rehearsal of ``683a2ad`` passed in 28 min 51 s on three cores.
+
 Not run
 -------
 
-- A reroute that finishes, and so the mend, the threshold swap in the chain, the final stage and
-  the GDS of the mended RTL, its sign-off, its own checks, its views and a release run. The
-  threshold swap ran only as trials outside the chain, on databases before the reroute.
-- The functional constraints on the trials' results: the stage times against the margin
-  constraints only.
+- ``make scan-shift``, ``make checks`` and ``make views`` on the mended layout, and a release
+  run.
+- The functional constraints on the threshold swap trials' results: the stage times against the
+  margin constraints only.
+- A setup repair on the rerouted database before the threshold swap.
 - The bench at five walkers beyond the workload run.

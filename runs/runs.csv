@@ -150,3 +150,6 @@ mended-reroute-4,reroute stage of 364270b (flow/reroute.sh full) on the mended-e
 mended-mend-1,mend stage of 364270b on mended-reroute-4: the rules report counted 13 trunk segments below M6 on 9 nets (0 on the reroute's input); 9 nets copied; the router's check named one net beside each of 4 of them; incremental routing of those 4 and the nets on the 4 listed pins: session 1 stopped 8 min into its first pass on DRT-1231 on SE of u_walker[3].u_walker.stage3_total[0][3] (net24884); session 2 with that net added: 58; then 10 violations and 0 after its later passes (42 min 30 s; 47.8 GB peak); rules report after the mend: 3 trunk segments below M6 on fabric_clk and clknet_0_fabric_clk (M4 and M5; before: 13); 1 h 8 min for the stage,,,,,0,
 mended-eco4-1,threshold swap stage (flow/eco_vt.tcl of 364270b) on mended-mend-1 against the margin constraints: setup -42.4 to -32.6 ps; TNS -7888.2 to -2660.9 ps; failing endpoints 546 to 203; hold 8.4 ps; 449 cells to SLVT (WNS unchanged by them); 105 gate swaps kept; 50 scan predecessors slowed; fresh session agrees; worst path u_walker[0].u_walker.stage3_context to g_stack[0].g_level[0].minimum[11] (gate already LVT); 17 min 42 s,-32.6,-2661,8.4,,,
 mended-final-1,final and gds stages of 364270b on mended-eco4-1: 969062 filler instances; GDS with 1132781 cell instances and 1814037 vias; 55 s for both,,,,,,
+own-mended-1,own checks on the final database of mended-final-1 at 364270b beside whole-11 (cores 10 and 11): make rules-report fails (3 trunk segments below M6 on fabric_clk and clknet_0_fabric_clk; 0 reserved-track shapes; 0 unpadded cells); make clock-tree fails at SS (insertion 383.4 ps against 350; skew 76.9 ps) and passes at FF (272.4; 64.1) and TT (308.8; 67.9); make picture (runs/mended_final.png); 14 min,,,,,,
+ci-20,CI rehearsal: .ci/run in a fresh clone of 683a2ad with an empty HOME on cores 12 to 14 beside whole-11 (pass; 28 min 51 s),,,,,,
+whole-11,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-1 in the chain's clone at 364270b on cores 0 to 9 (stopped by hand after 1 h 14 min before the end of the working session; no verdict and no record; pass: lock; size; design; structure; bench 16 of 16; coverage; placement; equiv; crossings; grid; lvs; gatesim 24 of 24; mutants; drc; rtl; parasitics; corners; power; fail: slack on setup at SS func -22.6 ps (116 of 40565 endpoints; -1.022 ns); electrical on data slew (3 pins at SS up to 323.7 ps; 13 at FF up to 327.6 ps; both modes); every hold item passes; not judged: macros; routing; ir; clocks; sdc; constrained; exceptions; goals),-22.6,-1022,,,,

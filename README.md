@@ -20,7 +20,11 @@ longer leaves `insert_ready` throttled (run record "RTL mend: reset windows of t
 and the insert slots"). The bench passes on it (run `fn-1`). The mended RTL now has a routed
 layout and a GDS, built by every stage from synthesis in a clone whose stage inputs are those of
 commit `364270b` (runs `mended-*`), and its whole sign-off is run `whole-11` (see "The mended
-RTL's layout" below). @@VERDICT@@
+RTL's layout" below).
+That run was stopped before its end, to land the working session, so it gave no verdict and
+wrote no record; of the checks that judged, setup at SS (-22.6 ps) and data slew (up to 327.6 ps
+on 16 pins against 320 ps) fail, and every other, drc and lvs among them, passes. The block is
+not signed off.
 
 The figures under "Targets and results" are those of the RTL before the mend (run `whole-10`,
 `make signoff SIGNOFF_ARGS="--record -j 6"` in a fresh clone of commit `7d94ae7`, closure pass 8,
@@ -51,7 +55,19 @@ Each miss is listed below with its figure, cause and attempts, and in `signoff/p
 Every figure here is of the databases that the chain built at commit `364270b` from the RTL of
 `2ec8c42` (run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots").
 
-@@MENDED_TABLE@@
+| Target | Limit | Measured on the mended layout | From |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | none: run `whole-11` was stopped before its end, to land the working session; its checks macros, routing, ir, clocks, sdc, constrained, exceptions and goals had not judged, and no record was written | run `whole-11`: `signoff run signoff/oce.toml -j 10 --record` in the chain's clone at `364270b` on cores 0 to 9 |
+| Setup WNS at SS (func) | 0 | -22.6 ps on 116 of 40,565 endpoints, -1.02 ns in all, from `u_walker[0].u_walker.stage3_context` to `g_stack[0].g_level[0].minimum[11]` (miss); the threshold swap ended at -32.6 ps against the margin constraints (10 ps more uncertainty), -2.66 ns TNS on 203 endpoints | run `whole-11`; run `mended-eco4-1` |
+| Hold WNS | 0 | every hold item passes, in both modes at every corner (35 of the slack check's 36 items pass; setup at SS in func is the one that fails) | run `whole-11` |
+| Function and logic on the final netlist | pass | bench 16 of 16, coverage, mutants, gatesim (24 runs), equiv, rtl, structure and crossings pass | run `whole-11` |
+| Detailed routing, DRC, LVS | clean | 0 router violations after the reroute (seven passes, 1 h 35 min) and after the mend; drc passes (3 of 3 items); lvs passes (metal and vias traced to the cells' pins; the kit has no device deck) | runs `mended-reroute-4`, `mended-mend-1`, `whole-11` |
+| Layout and power checks | pass | placement, grid, corners, parasitics and power pass; electrical fails on data slew: 3 pins over 320 ps at SS (worst 323.7 ps) and 13 at FF (worst 327.6 ps), in both modes (miss) | run `whole-11` |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 3, 0, 0: 3 trunk segments below M6 on `fabric_clk` and `clknet_0_fabric_clk` (miss) | `make rules-report` in run `own-mended-1` |
+| Insertion delay and skew at SS, FF, TT | 350 ps, 80 ps | 383.4 and 76.9 ps at SS (insertion missed), 272.4 and 64.1 ps at FF, 308.8 and 67.9 ps at TT | `make clock-tree` in run `own-mended-1` |
+
+`make scan-shift`, `make checks` (SLVT share, utilization, reset X) and `make views` were not run
+on the mended layout, and no release run has judged it.
 
 ## Targets and results
 
@@ -85,7 +101,7 @@ Every figure here is of the databases that the chain built at commit `364270b` f
 | Slew | 320 ps data, 60 ps clock | data: pass in both modes at SS, TT and FF (the `test_mode` tree split in the ECO); release 1.0: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree; clock: 57.1 ps at worst, and every item of the clocks check passes (106.4 ps on 41 pins on `signoff-1`) | run `whole-10` on the final database of run `eco4-4`; runs `release-1`, `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on the final database (pass), with drc and lvs clean; 14, 0, 0 in release 1.2, where the reroute stage routed parts of 7 trunk nets again below M6; 0, 0, 0 on the databases of closure pass 6, whose held trunk wires hid layout faults from the router; 139 in release 1.1, 126 in closure pass 2, 353 in run `route-5` | `make rules-report` on the final database of run `eco4-4`, in run `whole-10`; runs `whole-8`, `mend-2`; run records "Closure pass 6: clock trunks routed first and held fixed", "Closure pass 7: threshold swap on the routed database" and "Closure pass 8: trunk nets put back after the reroute" |
 | Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 38.0, 27.7 and 22.5 ps of the block at SS, TT and FF at the compared ports (37.7, 27.4, 22.5 ps in release 1.2; 37.6, 27.8, 21.8 ps in release 1.1) | `make views` in run `whole-10` (`runs/whole10_views.txt`) |
-| CI | passes with an empty HOME, aim 20 min | pass in 19 min 37 s on five cores with an empty HOME at `a3cc94f` (the ECO rounds and threshold swap of the mended layout), 17 min 12 s at `4c50db1` (the records of the mended RTL's flow), 19 min 14 s at `db13b92` (the mended RTL's bench, beside the chain), 17 min 16 s at `3264d67` (the records of closure pass 8), 18 min 6 s at `f1561de`, 17 min 1 s at `e2b371d` (the mend stage's first commit, beside a whole sign-off), 19 min 23 s at the tag `v1.2` (commit `f7fd3d9`), 17 min 22 s at `6bcbc8a` (the chain of release 1.2, beside its whole sign-off), 16 min 26 s at `2864907` (the records of closure pass 6), 16 min 45 s at `db22d36` (its chain), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met fifteen times and missed by 15 s once | `.ci/run` on fresh clones of those commits, HOME empty |
+| CI | passes with an empty HOME, aim 20 min | pass in 28 min 51 s on three cores with an empty HOME at `683a2ad` (the reroute and mend of the mended layout), beside the whole sign-off `whole-11`; 19 min 37 s on five cores at `a3cc94f` (the ECO rounds and threshold swap of the mended layout), 17 min 12 s at `4c50db1` (the records of the mended RTL's flow), 19 min 14 s at `db13b92` (the mended RTL's bench, beside the chain), 17 min 16 s at `3264d67` (the records of closure pass 8), 18 min 6 s at `f1561de`, 17 min 1 s at `e2b371d` (the mend stage's first commit, beside a whole sign-off), 19 min 23 s at the tag `v1.2` (commit `f7fd3d9`), 17 min 22 s at `6bcbc8a` (the chain of release 1.2, beside its whole sign-off), 16 min 26 s at `2864907` (the records of closure pass 6), 16 min 45 s at `db22d36` (its chain), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met fifteen times, missed by 15 s once, and missed at `683a2ad` on three cores beside a sign-off | `.ci/run` on fresh clones of those commits, HOME empty |
 
 ## Layout of the repository
 
@@ -206,14 +222,16 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   round's database stopped on pins without an access point, on registers that nothing had
   changed, three times (runs `mended-reroute-1` to `-3`); the cause in the router is not known.
   The reroute stage therefore routes every signal net but the trunk nets again (run
-  `mended-reroute-4`, 0 violations), and that cost setup: the threshold swap started from
-  -42.4 ps against the margin constraints and ended at -32.6 ps with -2.66 ns TNS on 203
-  endpoints (run `mended-eco4-1`), where its trial on the second round's own wiring had reached
-  -13.1 ps (`vt-mended-4`). The worst paths run from `u_walker[0]`'s `stage3_context` through
+  `mended-reroute-4`, 0 violations). On that wiring the threshold swap went from -42.4 ps
+  (-7.9 ns TNS) against the margin constraints to -32.6 ps with -2.66 ns TNS on 203 endpoints
+  (run `mended-eco4-1`), where its trial on the second round's own wiring had gone from -41.1 ps
+  (-2.9 ns) to -13.1 ps (`vt-mended-4`). The sign-off reads -22.6 ps at SS (run `whole-11`). The worst paths run from `u_walker[0]`'s `stage3_context` through
   35 SLVT cells to the stack registers, whose clock gates have no hold left for a slower flavour.
   Two variants of the gate step were tried and gave nothing (`vt-mended-6`, `vt-mended-7`).
-  Next: repair setup on the rerouted database before the swap (an ECO round after the reroute),
-  or restructure the path from `stage3_context` to the stack in the RTL.
+  Data slew also passes 320 ps on 3 pins at SS and 13 at FF (up to 327.6 ps), since the reroute
+  and the mend route after the last slew repair. Next: an ECO round of slew and setup repair on
+  the rerouted database before the swap, or a shorter path from `stage3_context` to the stack in
+  the RTL.
 - **The trunk count of the mended RTL's layout.** The mend stage copied 9 trunk nets back and
   routed 5 nets beside them again, but the router laid the pin connections of `fabric_clk` and
   `clknet_0_fabric_clk` again below M6: the rules report counts 3 trunk segments against 0 (run
