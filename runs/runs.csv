@@ -153,3 +153,4 @@ mended-final-1,final and gds stages of 364270b on mended-eco4-1: 969062 filler i
 own-mended-1,own checks on the final database of mended-final-1 at 364270b beside whole-11 (cores 10 and 11): make rules-report fails (3 trunk segments below M6 on fabric_clk and clknet_0_fabric_clk; 0 reserved-track shapes; 0 unpadded cells); make clock-tree fails at SS (insertion 383.4 ps against 350; skew 76.9 ps) and passes at FF (272.4; 64.1) and TT (308.8; 67.9); make picture (runs/mended_final.png); 14 min,,,,,,
 ci-20,CI rehearsal: .ci/run in a fresh clone of 683a2ad with an empty HOME on cores 12 to 14 beside whole-11 (pass; 28 min 51 s),,,,,,
 whole-11,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-1 in the chain's clone at 364270b on cores 0 to 9 (stopped by hand after 1 h 14 min before the end of the working session; no verdict and no record; pass: lock; size; design; structure; bench 16 of 16; coverage; placement; equiv; crossings; grid; lvs; gatesim 24 of 24; mutants; drc; rtl; parasitics; corners; power; fail: slack on setup at SS func -22.6 ps (116 of 40565 endpoints; -1.022 ns); electrical on data slew (3 pins at SS up to 323.7 ps; 13 at FF up to 327.6 ps; both modes); every hold item passes; not judged: macros; routing; ir; clocks; sdc; constrained; exceptions; goals),-22.6,-1022,,,,
+ci-21,CI rehearsal: .ci/run in a fresh clone of eb97650 with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 19 min 39 s),,,,,,
