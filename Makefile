@@ -24,7 +24,9 @@ REROUTE_INPUTS := $(BUILD)/eco2.sha256 flow/reroute.sh flow/reroute_pins.txt flo
 MEND_INPUTS := $(BUILD)/reroute.sha256 $(BUILD)/eco2.sha256 flow/mend.sh flow/mend_restore.tcl flow/trunk_hold.tcl \
   flow/reroute.sh flow/reroute_pins.txt flow/reroute.tcl checks/rules_report.tcl flow/rules.tcl $(PLATFORM)
 ECO4_INPUTS := $(BUILD)/mend.sha256 flow/eco_vt.tcl flow/oce_func_margin.sdc $(PLATFORM)
-FINAL_INPUTS := $(BUILD)/eco4.sha256 flow/final.tcl $(PLATFORM)
+ECO5_INPUTS := $(BUILD)/eco4.sha256 flow/eco5.sh flow/eco_skew.tcl flow/oce_func_margin.sdc flow/reroute.sh \
+  flow/reroute_pins.txt flow/reroute.tcl checks/rules_report.tcl flow/rules.tcl $(PLATFORM)
+FINAL_INPUTS := $(BUILD)/eco5.sha256 flow/final.tcl $(PLATFORM)
 GDS_INPUTS := $(BUILD)/final.sha256 flow/gds.py
 
 # run_stage NAME, INPUTS, OUTPUT, COMMAND
@@ -44,7 +46,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: all synth floorplan place scan cts grt trunk route eco eco2 reroute mend eco4 final gds picture signoff ci-flow check-floorplan
+.PHONY: all synth floorplan place scan cts grt trunk route eco eco2 reroute mend eco4 eco5 final gds picture signoff ci-flow check-floorplan
 
 all: place
 
@@ -98,7 +100,12 @@ mend: reroute
 eco4: mend
 	$(call run_stage,eco4,$(ECO4_INPUTS),$(BUILD)/5_eco4.odb,nice openroad -no_init -exit flow/eco_vt.tcl)
 
-final: eco4
+# Clock gates in front of failing setup endpoints delayed by buffers, slew and hold repair, and
+# the changed nets routed in incremental sessions (flow/eco5.sh)
+eco5: eco4
+	$(call run_stage,eco5,$(ECO5_INPUTS),$(BUILD)/5_eco5.odb,bash flow/eco5.sh)
+
+final: eco5
 	$(call run_stage,final,$(FINAL_INPUTS),$(BUILD)/6_final.odb,nice openroad -no_init -exit flow/final.tcl)
 
 gds: final

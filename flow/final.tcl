@@ -1,7 +1,7 @@
 # Final views: fill, supply connection, database, DEF and netlist
 source flow/platform.tcl
 
-set in_db $build_dir/5_eco4.odb
+set in_db $build_dir/5_eco5.odb
 if {[info exists ::env(OCE_FINAL_IN)]} {
   set in_db $::env(OCE_FINAL_IN)
 }
