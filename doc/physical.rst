@@ -480,3 +480,24 @@ the sign-off's clocks check reads itself. Where a gate is refused for hold only 
 scan inputs, which the shift paths reach straight from the previous register of the chain, that
 register takes the next slower flavour instead, where the paths that leave it keep the same setup
 room and its own inputs the hold room of the step, and the gate is offered again in the next round.
+
+The threshold swap leaves paths whose cells are all SLVT and whose clock gates it could not slow:
+on the mended RTL's layout every one of them runs from ``u_walker[0].u_walker.stage3_context``
+to the stack registers of the same walker, whose placement puts three crossings of about 120 to
+160 um on each path. The registers behind those gates keep 76 to 110 ps of hold at FF on their
+data inputs; what stopped the threshold step was the hold of their scan inputs, which the chain
+reaches straight from the previous register's QN. The stage ``eco5`` (``flow/eco5.sh`` with
+``flow/eco_skew.tcl``) therefore clocks such a gate later by buffers (``BUFx2_ASAP7_75t_R``,
+counted at 13 ps each at SS) in front of its clock pin, as many as the worst miss behind the gate
+asks for and at most four, as long as the paths that leave its registers stay above -20 ps against
+the margin constraints. The stage does not bound the registers' clock arrivals, so it trades the
+tree's skew for setup: the skew at SS that this stage leaves is listed as a miss in the block's status.
+swap of the still failing paths follows (``repair_timing`` with only its
+threshold move, with 5 ps of margin), which also repairs those outgoing paths where they hold LVT or
+RVT cells. Nets whose far loads pass the slew limit while their driver meets it, which slew repair
+leaves alone, get a buffer for the loads above 80% of the limit, at their centre. Hold repair then
+lengthens the scan and enable paths that the later clocks made too short. Only new and resized
+cells are legalized, every other cell locked, and only the nets whose pins changed or moved lose
+their wiring. The detailed router then routes those nets in incremental sessions of
+``flow/reroute.sh``, so that every other net keeps its wire and its extracted parasitics, and the
+stage times the routed result on its own extracted wires and counts the trunk segments below M6.

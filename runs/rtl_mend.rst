@@ -391,6 +391,58 @@ M6, 0 reserved-track shapes and 0 unpadded cells (fail); the clock tree's insert
 383.4 ps against 350 ps with 76.9 ps of skew (fail), and FF (272.4 and 64.1 ps) and TT (308.8 and
 67.9 ps) pass. The CI rehearsal of ``683a2ad`` passed in 28 min 51 s on three cores.
 
+The skew stage
+--------------
+
+Probe ``skew-probe-1`` read the threshold swap's database (run ``mended-eco4-1``) against the
+margin constraints. Every one of the 116 worst failing endpoints is a stack register of
+``u_walker[0]``, behind one of 50 stack clock gates. The worst path leaves
+``stage3_context`` at x = 65 um, runs to a NOR3 at x = 187 um, back to the comparison logic at
+x = 12 to 40 um, and out again to the stack registers at x = 165 to 186 um: three crossings of
+about 120 to 160 um, after which the next cell takes 53 to 107 ps, most of it in the wire. The registers behind those gates
+keep 76 to 110 ps of hold at FF on D and only 9 to 17 ps on SI, which the chain reaches straight
+from the previous register's QN; that is what had stopped the threshold swap's gate step. The
+paths that leave them have 26.5 to 554 ps of setup; the tightest, from ``g_level[4]`` of stack 0,
+runs through eight RVT cells.
+
+The stage ``eco5`` (commit ``b3dda55``) therefore puts buffers in front of those gates' clock
+pins, swaps the threshold flavour of what still fails, splits far loads off two nets whose far
+pins passed the slew limit, repairs hold, and routes only the changed nets. Its first trial
+(``skew-trial-1``) read path slacks through a unit conversion that inflated them, so every gate
+took the cap of four buffers; the second (``skew-trial-2``) gave +0.1 ps on placement estimates.
+In the chain (run ``mended-eco5-1``): 95 buffers at 50 gates took setup from -32.6 ps to -17.4 ps
+against the margin constraints, 41 threshold swaps to +0.1 ps, the two split nets left no pin over
+its slew limit, and 79 hold buffers took hold from -61.0 ps (clock gate enables and scan inputs
+behind the later gates) to +10.0 ps. The router's one incremental session routed the 379 changed
+nets in four passes (722, 53, 43 and 0 violations, 48 min, at the same 47.8 GB peak). On its own
+extracted wires the routed result reads +1.2 ps of setup against the margin constraints, +1.0 ps of
+hold, and no pin over its slew limit. The final and GDS stages took 1 min 12 s (run
+``mended-final-2``).
+
+The stage costs the clock tree what it gains in setup (run ``own-mended-2``): at SS the latest
+register clock now arrives at 441.8 ps (383.4 ps before), against the earliest at 306.7 ps, so
+insertion misses by more and skew, 135.1 ps, now misses the 80 ps limit; at TT skew is 98.1 ps
+(fail), and FF passes (285.4 and 76.8 ps). The rules report counts 20 trunk segments below M6:
+the 2 before on ``fabric_clk`` and ``clknet_0_fabric_clk``, and 18 on nets that the stage routed
+again, since the rules report counts a clock net that drives only buffers and gates as trunk, and
+both the leaf nets in front of the delayed gates and the new nets between the skew buffers and
+the gates are such nets, routed now by the incremental router on M2 to M5.
+
+A trial with the clock arrivals bounded (``skew-trial-3``) kept each delayed register under the
+earliest register's arrival plus 80 ps less a 6 ps guard (380.5 ps): only 25 gates could take a
+buffer, since the threshold swap stage had already slowed most of the stack gates to LVT or RVT,
+and setup stayed at -29.7 ps against the margin constraints. Useful skew cannot close this path
+within the skew limit on this placement; the cause is the placement of walker 0's stack registers
+far from its third stage.
+
+The four-state reset check fails on this netlist and on the mended RTL's synthesis netlist alike
+(run ``reset-x-synth-1``): ``ahb_hresp`` is unknown at the fifth ``fabric_clk`` edge after the
+pins fall, the first edge that the check reads, and known from the sixth on. The response flops
+are kept out of the reset, so that every access taken is answered with both cycles of ERROR. Read
+from the RTL (not traced in the simulation), ``hreadyout`` becomes known one edge after the
+synchronized reset clears ``pending``, and ``hresp`` one edge after that, one edge later than the
+check allows. The check stays as it is and fails; the layout is not changed for it.
+
 Not run
 -------
 

@@ -154,3 +154,11 @@ own-mended-1,own checks on the final database of mended-final-1 at 364270b besid
 ci-20,CI rehearsal: .ci/run in a fresh clone of 683a2ad with an empty HOME on cores 12 to 14 beside whole-11 (pass; 28 min 51 s),,,,,,
 whole-11,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-1 in the chain's clone at 364270b on cores 0 to 9 (stopped by hand after 1 h 14 min before the end of the working session; no verdict and no record; pass: lock; size; design; structure; bench 16 of 16; coverage; placement; equiv; crossings; grid; lvs; gatesim 24 of 24; mutants; drc; rtl; parasitics; corners; power; fail: slack on setup at SS func -22.6 ps (116 of 40565 endpoints; -1.022 ns); electrical on data slew (3 pins at SS up to 323.7 ps; 13 at FF up to 327.6 ps; both modes); every hold item passes; not judged: macros; routing; ir; clocks; sdc; constrained; exceptions; goals),-22.6,-1022,,,,
 ci-21,CI rehearsal: .ci/run in a fresh clone of eb97650 with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 19 min 39 s),,,,,,
+skew-probe-1,probe: OpenSTA on the database of mended-eco4-1 against the margin constraints (203 failing endpoints; every one of the 116 worst behind the 50 stack clock gates of u_walker[0]; their registers keep 76 to 110 ps of hold at FF on D and 9 to 17 ps on SI; outgoing setup 26.5 to 554 ps; the worst path crosses about 120 to 160 um three times between stage3_context at x 65 um and the stack registers at x 165 to 186 um),-32.6,-2661,8.4,,,
+skew-trial-1,trial: flow/eco_skew.tcl outside make on the database of mended-eco4-1 (not kept: the gate step read path slacks through a unit conversion that inflated them; so every gate took the cap of four buffers: 195 buffers; setup -25.1 ps on 8 endpoints after hold repair; 130 hold buffers; 13 pins still over the slew limit),-25.1,-77,10.0,,,
+skew-trial-2,trial: flow/eco_skew.tcl outside make on the database of mended-eco4-1 with the slack read fixed (95 buffers at 50 gates: setup -17.4 ps on 4 endpoints; 3 threshold swaps: +0.1 ps; net6907 and _062960_ split: 0 pins over the slew limit; 79 hold buffers: hold +10.0 ps; placement estimates for the changed nets; not routed),0.1,0,10.0,,,
+mended-eco5-1,eco5 stage of b3dda55 (flow/eco5.sh) on the database of mended-eco4-1: 95 skew buffers at 50 clock gates (setup -32.6 to -17.4 ps against the margin constraints); 41 threshold swaps (+0.1 ps); net6907 (32 far loads) and _062960_ (2) split; 79 hold buffers (hold +10.0 ps); 176 cells added and 41 resized; 379 nets routed again in one incremental session (722; 53; 43; 0 violations; 48 min; 47.8 GB peak); routed result on its own extracted wires: 0 pins over the slew limit; rules report 20 trunk segments below M6; 1 h 6 min,1.2,0,1.0,,0,
+mended-final-2,final and gds stages on the database of mended-eco5-1 (1 min 12 s),,,,,,
+own-mended-2,own checks on the final database of mended-final-2 in the chain's clone at b3dda55: rules report 20/0/0 (fail: 2 on fabric_clk and clknet_0_fabric_clk and 18 on leaf and skew-buffer nets that eco5 routed again); SLVT share 14.14% (pass); utilization 50.62% (pass); reset X fail (ahb_hresp unknown at the fifth fabric_clk edge after the pins fall); scan shift 0 of 8 chains fail (4867 cycles); clock tree at SS insertion 441.8 ps and skew 135.1 ps (fail); FF 285.4 and 76.8 ps (pass); TT 339.2 and 98.1 ps (skew fail),,,,,,
+reset-x-synth-1,probe: checks/reset_x.sh on the mended RTL's synthesis netlist build/flow/synth/synth.v (fail as on the final netlist: ahb_hresp unknown at 1 edge at 21.620 ns; the response flops are kept out of the reset),,,,,,
+skew-trial-3,trial: the eco5 gate step with the registers' clock arrival capped at the earliest register's plus 80 ps less a 6 ps guard (380.5 ps) and one buffer a gate a round on the database of mended-eco4-1 (not kept: 25 buffers at 25 gates in four rounds; setup -29.7 ps against the margin constraints; latest arrival 392.1 ps; the threshold swap that follows then read -40.7 ps; stopped during slew repair),-29.7,-1243,,,,
