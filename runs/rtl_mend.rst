@@ -443,12 +443,32 @@ from the RTL (not traced in the simulation), ``hreadyout`` becomes known one edg
 synchronized reset clears ``pending``, and ``hresp`` one edge after that, one edge later than the
 check allows. The check stays as it is and fails; the layout is not changed for it.
 
+The whole sign-off of the skew stage's layout
+---------------------------------------------
+
+Run ``whole-12``, the sign-off run on the final database of run ``mended-final-2`` at
+``b3dda55``, was stopped 1 h 8 min in: slack and electrical failed only because the pending rows
+for setup and data slew had nothing left under them (setup at SS +11.2 ps, hold +0.96 ps at FF,
+data slew at most 314.1 ps), and every other check that had judged passed. Commit ``2038b0c``
+removed those rows and added rows for the skew and the reset X check.
+
+Run ``whole-13`` is ``signoff run signoff/oce.toml -j 10 --record`` on the same database at
+``2038b0c``, on cores 0 to 9, 1 h 48 min, with the CI rehearsal of ``2038b0c`` beside it (run
+``ci-22``, 24 min 32 s on five cores). It gives SIGNOFF OPEN: 27 checks pass and only the rate goal
+is open (62.48 walker-cycles per query against 48). Setup meets at SS by 11.2 ps (+265.5 ps at
+TT, +375.1 ps at FF), hold by 0.96 ps at FF in both modes on the scan input of
+``u_regs.counter[69]``, and data slew stays within 320 ps. drc, lvs, clocks, routing, ir (2.67% static drop,
+worst rail), power (74.35 mW) and the logic checks pass. The excerpt is ``runs/whole13_signoff.txt``,
+and ``runs/signoff.csv`` holds its figures. The own checks beside it are run ``own-mended-2``
+(section The skew stage): skew, insertion, the trunk count and the reset X check fail.
+
 Not run
 -------
 
-- ``make scan-shift``, ``make checks`` and ``make views`` on the mended layout, and a release
-  run.
-- The functional constraints on the threshold swap trials' results: the stage times against the
-  margin constraints only.
-- A setup repair on the rerouted database before the threshold swap.
+- A release run on the mended layout, and ``make signoff`` as one command: the sign-off run and
+  the own checks ran side by side as their parts (runs ``whole-13`` and ``own-mended-2``).
+- ``make scan-shift``, ``make checks`` and ``make views`` on the layout before the skew stage.
+- The functional constraints in the threshold swap's and the skew stage's own timing: both
+  time against the margin constraints only.
+- A skew stage that routes its changed clock nets on M6 and M7 as the trunk stage does.
 - The bench at five walkers beyond the workload run.

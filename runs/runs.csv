@@ -162,3 +162,6 @@ mended-final-2,final and gds stages on the database of mended-eco5-1 (1 min 12 s
 own-mended-2,own checks on the final database of mended-final-2 in the chain's clone at b3dda55: rules report 20/0/0 (fail: 2 on fabric_clk and clknet_0_fabric_clk and 18 on leaf and skew-buffer nets that eco5 routed again); SLVT share 14.14% (pass); utilization 50.62% (pass); reset X fail (ahb_hresp unknown at the fifth fabric_clk edge after the pins fall); scan shift 0 of 8 chains fail (4867 cycles); clock tree at SS insertion 441.8 ps and skew 135.1 ps (fail); FF 285.4 and 76.8 ps (pass); TT 339.2 and 98.1 ps (skew fail),,,,,,
 reset-x-synth-1,probe: checks/reset_x.sh on the mended RTL's synthesis netlist build/flow/synth/synth.v (fail as on the final netlist: ahb_hresp unknown at 1 edge at 21.620 ns; the response flops are kept out of the reset),,,,,,
 skew-trial-3,trial: the eco5 gate step with the registers' clock arrival capped at the earliest register's plus 80 ps less a 6 ps guard (380.5 ps) and one buffer a gate a round on the database of mended-eco4-1 (not kept: 25 buffers at 25 gates in four rounds; setup -29.7 ps against the margin constraints; latest arrival 392.1 ps; the threshold swap that follows then read -40.7 ps; stopped during slew repair),-29.7,-1243,,,,
+whole-12,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-2 in the chain's clone at b3dda55 on cores 0 to 9 (stopped by hand after 1 h 8 min to remove the two pending rows that nothing failed under any more; no verdict and no record; pass: lock; design; size; bench 16 of 16; structure; coverage; equiv; placement; lvs; gatesim 24 of 24; rtl; drc; mutants; grid; crossings; power; parasitics; corners; fail only on their stale pending rows: slack (setup at SS func +11.2 ps; TT +265.5 ps; FF +375.1 ps; hold +0.96 ps at FF in func and shift on u_regs.counter[69] SI) and electrical (data slew at most 314.1 ps); not judged: macros; routing; ir; clocks; sdc; constrained; exceptions; goals),11.2,0,0.96,,,
+ci-22,CI rehearsal: .ci/run in a fresh clone of 2038b0c with an empty HOME on cores 10 to 14 beside whole-13 (pass; 24 min 32 s),,,,,,
+whole-13,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-2 in the chain's clone at 2038b0c on cores 0 to 9 (SIGNOFF OPEN: 27 checks pass; open: goals (62.48 walker-cycles per query against 48); not applicable: frozen; antenna; rebuilt; levels; faults; record; setup at SS +11.2 ps; hold +0.96 ps at FF in both modes; data slew within 320 ps; drc; lvs; clocks 16 of 16; routing 6 of 6 pass; IR drop 2.67%; power 74.35 mW; 1 h 48 min; excerpt runs/whole13_signoff.txt),11.2,0,0.96,,0,

@@ -6,25 +6,28 @@ five-nearest-neighbour queries against it while new points are inserted, at 800 
 ASAP7. The top level is `oce`, implemented flat, with query and insert streams on the west
 edge, results on the east and an AHB-Lite slave for configuration on the south.
 
-![final layout](runs/mended_final.png)
+![final layout](runs/mended_eco5_final.png)
 
-The picture is the final database of the mended RTL (run `mended-final-1`, drawn by `make
-picture` from its DEF, run record "RTL mend: reset windows of the AHB-Lite slave and the insert
-slots"): the macro row along the north edge, the logic band below it, the insert queue macro at
-the west end. The final database of closure pass 8, of the RTL before the mend, is
-`runs/closure8_final.png`.
+The picture is the final database of the mended RTL after the skew stage (run `mended-final-2`,
+drawn by `make picture` from its DEF, run record "RTL mend: reset windows of the AHB-Lite slave
+and the insert slots", section The skew stage): the macro row along the north edge, the logic
+band below it, the insert queue macro at the west end. The same layout before the skew stage is
+`runs/mended_final.png`, and the final database of closure pass 8, of the RTL before the mend,
+is `runs/closure8_final.png`.
 
 **Status: not signed off.** Commit `2ec8c42` changed the RTL: the AHB-Lite slave refuses a
 transfer from the first `fabric_clk` edge after either reset pin falls, and a dropped insert no
 longer leaves `insert_ready` throttled (run record "RTL mend: reset windows of the AHB-Lite slave
-and the insert slots"). The bench passes on it (run `fn-1`). The mended RTL now has a routed
-layout and a GDS, built by every stage from synthesis in a clone whose stage inputs are those of
-commit `364270b` (runs `mended-*`), and its whole sign-off is run `whole-11` (see "The mended
-RTL's layout" below).
-That run was stopped before its end, to land the working session, so it gave no verdict and
-wrote no record; of the checks that judged, setup at SS (-22.6 ps) and data slew (up to 327.6 ps
-on 16 pins against 320 ps) fail, and every other, drc and lvs among them, passes. The block is
-not signed off.
+and the insert slots"). The bench passes on it (run `fn-1`). The mended RTL has a routed layout
+and a GDS, built by every stage from synthesis in a clone whose stage inputs are those of commit
+`b3dda55` (runs `mended-*`). The stage `eco5` of that commit clocks the 50 stack clock gates of
+`u_walker[0]` later by buffers, so that setup at SS meets (+11.2 ps by the sign-off command,
+against -22.6 ps before), and repairs the data slew that was over its limit. Its whole sign-off, run `whole-13` (`signoff run signoff/oce.toml -j 10 --record`, 1 h 48 min), gives SIGNOFF OPEN: 27 checks pass, drc and lvs among them, and only the rate goal is open.
+The skew stage costs the clock tree its skew target: 135.1 ps at SS and 98.1 ps at TT against
+80 ps (run `own-mended-2`), with insertion at SS 441.8 ps. The rules report counts 20 trunk
+segments below M6, and the four-state reset check fails on `ahb_hresp` at one edge, on this
+netlist and on the synthesis netlist alike. The block is not signed off (see "The mended RTL's
+layout" and What is open).
 
 The figures under "Targets and results" are those of the RTL before the mend (run `whole-10`,
 `make signoff SIGNOFF_ARGS="--record -j 6"` in a fresh clone of commit `7d94ae7`, closure pass 8,
@@ -43,7 +46,10 @@ Closure pass 8 added the `mend` stage between them: the 7 trunk nets that the re
 M6 get back their wiring from before it, and the one signal net beside them is routed again (the
 rules report from 14 to 0). For the mended RTL the third ECO round left the chain, and the
 reroute stage routes every signal net but the trunk nets from its global route, since
-incremental routing stopped on pins without an access point. A build from an empty folder (run `clean-1`) has reproduced every
+incremental routing stopped on pins without an access point. The mended RTL's layout then gained
+the `eco5` stage after the threshold swap: skew buffers in front of the clock gates of failing
+endpoints, a threshold swap, far loads split off two slow nets and hold repair, with only the
+changed nets routed again. A build from an empty folder (run `clean-1`) has reproduced every
 database up to the trunk stage byte for byte; `make signoff` with `build/` empty has not yet run
 to the end (see What is open). Releases 1.2, 1.1 and 1.0 (tags `v1.2`, `v1.1`, `v1.0`) keep
 their own records and pending rows.
@@ -52,22 +58,26 @@ Each miss is listed below with its figure, cause and attempts, and in `signoff/p
 
 ## The mended RTL's layout
 
-Every figure here is of the databases that the chain built at commit `364270b` from the RTL of
-`2ec8c42` (run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots").
+Every figure here is of the databases that the chain built at commit `b3dda55` from the RTL of
+`2ec8c42` (run record "RTL mend: reset windows of the AHB-Lite slave and the insert slots"),
+unless a row names the layout before the skew stage.
 
 | Target | Limit | Measured on the mended layout | From |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | none: run `whole-11` was stopped before its end, to land the working session; its checks macros, routing, ir, clocks, sdc, constrained, exceptions and goals had not judged, and no record was written | run `whole-11`: `signoff run signoff/oce.toml -j 10 --record` in the chain's clone at `364270b` on cores 0 to 9 |
-| Setup WNS at SS (func) | 0 | -22.6 ps on 116 of 40,565 endpoints, -1.02 ns in all, from `u_walker[0].u_walker.stage3_context` to `g_stack[0].g_level[0].minimum[11]` (miss); the threshold swap ended at -32.6 ps against the margin constraints (10 ps more uncertainty), -2.66 ns TNS on 203 endpoints | run `whole-11`; run `mended-eco4-1` |
-| Hold WNS | 0 | every hold item passes, in both modes at every corner (35 of the slack check's 36 items pass; setup at SS in func is the one that fails) | run `whole-11` |
-| Function and logic on the final netlist | pass | bench 16 of 16, coverage, mutants, gatesim (24 runs), equiv, rtl, structure and crossings pass | run `whole-11` |
-| Detailed routing, DRC, LVS | clean | 0 router violations after the reroute (seven passes, 1 h 35 min) and after the mend; drc passes (3 of 3 items); lvs passes (metal and vias traced to the cells' pins; the kit has no device deck) | runs `mended-reroute-4`, `mended-mend-1`, `whole-11` |
-| Layout and power checks | pass | placement, grid, corners, parasitics and power pass; electrical fails on data slew: 3 pins over 320 ps at SS (worst 323.7 ps) and 13 at FF (worst 327.6 ps), in both modes (miss) | run `whole-11` |
-| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 3, 0, 0: 3 trunk segments below M6 on `fabric_clk` and `clknet_0_fabric_clk` (miss) | `make rules-report` in run `own-mended-1` |
-| Insertion delay and skew at SS, FF, TT | 350 ps, 80 ps | 383.4 and 76.9 ps at SS (insertion missed), 272.4 and 64.1 ps at FF, 308.8 and 67.9 ps at TT | `make clock-tree` in run `own-mended-1` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, the rate goal is open (62.48 walker-cycles per query against 48); frozen, antenna, rebuilt, levels, faults and record not applicable; excerpt `runs/whole13_signoff.txt` | run `whole-13`: `signoff run signoff/oce.toml -j 10 --record` in the chain's clone at `2038b0c` on cores 0 to 9 |
+| Setup WNS at SS (func) | 0 | +11.2 ps (pass); +265.5 ps at TT, +375.1 ps at FF; before the skew stage -22.6 ps on 116 of 40,565 endpoints (run `whole-11`); the stage's own timing reads +1.2 ps against the margin constraints (10 ps more uncertainty) | run `whole-13`; run `mended-eco5-1` |
+| Hold WNS | 0 | +0.96 ps at FF in both modes, on a scan input (`u_regs.counter[69]` SI); every hold item passes, thin | run `whole-13` |
+| Data slew | 320 ps | at most 314.1 ps at SS (pass); before the skew stage 3 pins at SS up to 323.7 ps and 13 at FF up to 327.6 ps (run `whole-11`) | run `whole-13` (electrical, 13 of 13 items); run `whole-11` |
+| Function and logic on the final netlist | pass | bench 16 of 16, coverage, mutants, gatesim (24 runs), equiv, rtl, structure and crossings pass | run `whole-13` |
+| Detailed routing, DRC, LVS | clean | 0 router violations after the skew stage's incremental session (four passes, 48 min), the full reroute and the mend; drc passes (3 of 3 items); lvs passes (metal and vias traced to the cells' pins; the kit has no device deck) | runs `mended-eco5-1`, `mended-reroute-4`, `mended-mend-1`; run `whole-13` |
+| Insertion delay and skew at SS, FF, TT | 350 ps, 80 ps | 441.8 and 135.1 ps at SS (both missed), 285.4 and 76.8 ps at FF (pass), 339.2 and 98.1 ps at TT (skew missed); before the skew stage 383.4 and 76.9 ps at SS (insertion missed) | `make clock-tree` in run `own-mended-2`; run `own-mended-1` |
+| Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 20, 0, 0: 2 trunk segments below M6 on `fabric_clk` and `clknet_0_fabric_clk`, 18 on the nets that the skew stage routed again (miss); 3, 0, 0 before it | `make rules-report` in run `own-mended-2`; run `own-mended-1` |
+| Reset X simulation | no unknown control output | `ahb_hresp` unknown at 1 edge, the fifth `fabric_clk` edge after the pins fall (miss), on the final and the synthesis netlist | `make check-reset-x` in run `own-mended-2`; run `reset-x-synth-1` |
+| Scan chains | eight, lengths within one flop | 2,305 or 2,304 flops; all eight shift correctly on the final netlist (0 of 8 fail, 4,867 cycles) | `make scan-shift` in run `own-mended-2` |
+| SLVT share, utilization | 35%, 52% | 14.14% of logic cells, 50.62% at the floorplan (pass) | `make checks` in run `own-mended-2` |
+| Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 36.4, 26.4 and 21.4 ps of the block at SS, TT and FF at the compared ports | `make views` in run `own-mended-2` |
 
-`make scan-shift`, `make checks` (SLVT share, utilization, reset X) and `make views` were not run
-on the mended layout, and no release run has judged it.
+No release run has judged the mended layout.
 
 ## Targets and results
 
@@ -101,7 +111,7 @@ on the mended layout, and no release run has judged it.
 | Slew | 320 ps data, 60 ps clock | data: pass in both modes at SS, TT and FF (the `test_mode` tree split in the ECO); release 1.0: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree; clock: 57.1 ps at worst, and every item of the clocks check passes (106.4 ps on 41 pins on `signoff-1`) | run `whole-10` on the final database of run `eco4-4`; runs `release-1`, `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on the final database (pass), with drc and lvs clean; 14, 0, 0 in release 1.2, where the reroute stage routed parts of 7 trunk nets again below M6; 0, 0, 0 on the databases of closure pass 6, whose held trunk wires hid layout faults from the router; 139 in release 1.1, 126 in closure pass 2, 353 in run `route-5` | `make rules-report` on the final database of run `eco4-4`, in run `whole-10`; runs `whole-8`, `mend-2`; run records "Closure pass 6: clock trunks routed first and held fixed", "Closure pass 7: threshold swap on the routed database" and "Closure pass 8: trunk nets put back after the reroute" |
 | Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 38.0, 27.7 and 22.5 ps of the block at SS, TT and FF at the compared ports (37.7, 27.4, 22.5 ps in release 1.2; 37.6, 27.8, 21.8 ps in release 1.1) | `make views` in run `whole-10` (`runs/whole10_views.txt`) |
-| CI | passes with an empty HOME, aim 20 min | pass in 19 min 39 s on five cores with an empty HOME at `eb97650` (the records of the mended layout's sign-off run); 28 min 51 s on three cores with an empty HOME at `683a2ad` (the reroute and mend of the mended layout), beside the whole sign-off `whole-11`; 19 min 37 s on five cores at `a3cc94f` (the ECO rounds and threshold swap of the mended layout), 17 min 12 s at `4c50db1` (the records of the mended RTL's flow), 19 min 14 s at `db13b92` (the mended RTL's bench, beside the chain), 17 min 16 s at `3264d67` (the records of closure pass 8), 18 min 6 s at `f1561de`, 17 min 1 s at `e2b371d` (the mend stage's first commit, beside a whole sign-off), 19 min 23 s at the tag `v1.2` (commit `f7fd3d9`), 17 min 22 s at `6bcbc8a` (the chain of release 1.2, beside its whole sign-off), 16 min 26 s at `2864907` (the records of closure pass 6), 16 min 45 s at `db22d36` (its chain), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met sixteen times, missed by 15 s once, and missed at `683a2ad` on three cores beside a sign-off | `.ci/run` on fresh clones of those commits, HOME empty |
+| CI | passes with an empty HOME, aim 20 min | pass in 24 min 32 s on five cores with an empty HOME at `2038b0c` (the records of the skew stage), beside the whole sign-off `whole-13`; 19 min 39 s on five cores at `eb97650` (the records of the mended layout's sign-off run); 28 min 51 s on three cores with an empty HOME at `683a2ad` (the reroute and mend of the mended layout), beside the whole sign-off `whole-11`; 19 min 37 s on five cores at `a3cc94f` (the ECO rounds and threshold swap of the mended layout), 17 min 12 s at `4c50db1` (the records of the mended RTL's flow), 19 min 14 s at `db13b92` (the mended RTL's bench, beside the chain), 17 min 16 s at `3264d67` (the records of closure pass 8), 18 min 6 s at `f1561de`, 17 min 1 s at `e2b371d` (the mend stage's first commit, beside a whole sign-off), 19 min 23 s at the tag `v1.2` (commit `f7fd3d9`), 17 min 22 s at `6bcbc8a` (the chain of release 1.2, beside its whole sign-off), 16 min 26 s at `2864907` (the records of closure pass 6), 16 min 45 s at `db22d36` (its chain), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met sixteen times, missed by 15 s once, and missed at `683a2ad` on three cores and at `2038b0c` on five, each beside a sign-off | `.ci/run` on fresh clones of those commits, HOME empty |
 
 ## Layout of the repository
 
@@ -136,7 +146,7 @@ also needs Rumur (Debian package `rumur`).
 | `make ci` | The test command: the model's self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make place` | Synthesis, floorplan with power grid and rules, and placement with timing repair |
-| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `trunk` (the clock trunk nets detail-routed alone, and repaired net by net), `route` (detailed routing of the rest, with the trunk wires held fixed), `eco` (the `test_mode` tree split, slew, hold and setup repair on the routed database, then every signal net but the held trunk routed again), `eco2` (a second such round on the ECO's own database), `reroute` (the detailed router once more with no net held, to repair what it could not see beside held trunk wires, in new sessions after a stop on pins without an access point), `mend` (trunk nets that the reroute laid below M6 put back as before it, and the nets beside them routed again), `eco4` (cells on the failing setup paths swapped to their SLVT twin, then the clock gates in front of failing endpoints slowed to an LVT or RVT twin where their registers' other paths allow, with no wire changed), `final` (fill and final views) and `gds` |
+| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `trunk` (the clock trunk nets detail-routed alone, and repaired net by net), `route` (detailed routing of the rest, with the trunk wires held fixed), `eco` (the `test_mode` tree split, slew, hold and setup repair on the routed database, then every signal net but the held trunk routed again), `eco2` (a second such round on the ECO's own database), `reroute` (the detailed router once more with no net held, to repair what it could not see beside held trunk wires, in new sessions after a stop on pins without an access point), `mend` (trunk nets that the reroute laid below M6 put back as before it, and the nets beside them routed again), `eco4` (cells on the failing setup paths swapped to their SLVT twin, then the clock gates in front of failing endpoints slowed to an LVT or RVT twin where their registers' other paths allow, with no wire changed), `eco5` (skew buffers in front of the clock gates of failing endpoints, a threshold swap, far loads split off slow nets and hold repair, then the changed nets routed in incremental sessions), `final` (fill and final views) and `gds` |
 | `make views` | The hand-off views of the final database: netlists, LEF abstract with its reserved-track check, Liberty models at SS, TT and FF, SPEF and the mode SDCs (also run by `make signoff`) |
 | `make signoff` | `signoff run signoff/oce.toml` on the final database and GDS (both modes, every corner), then the project's own checks: `checks`, `rules-report`, `scan-shift` on the final netlist, `clock-tree` and `views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks-selftest`, `make scan-shift-selftest`, `make clock-tree-selftest` | Each own check on an input made bad on purpose, which it must fail |
@@ -150,7 +160,9 @@ the router's per-pass snapshots, since the trunk nets held fixed in them have no
 The detailed routing stage peaks at 47.8 GB in its first pass at eight threads (runs `route-2`,
 `route-3` and `route-5`), the whole memory of the 48 GB machine it ran on, and pushed up to 12 GB
 into a 24 GB swap file added by hand in its later passes. Each ECO round routes every signal
-net again in one router session and peaks at the same 47.8 GB (run `mended-eco-3`). A smaller
+net again in one router session and peaks at the same 47.8 GB (run `mended-eco-3`), and so
+does the skew stage's incremental session, which routes only its changed nets (run
+`mended-eco5-1`). A smaller
 machine needs fewer threads or more swap.
 
 ## Release 1.2
@@ -211,41 +223,56 @@ Its record is "Release 1.0: the whole sign-off and the release run".
 
 ## What is open
 
-- **Timing of the mended RTL's layout.** The mended RTL's netlist starts worse than the last
-  one: ABC's downsizing relaxes every path up to the delay that its upsizing leaves, 926 ps on
-  the new netlist against 856 ps on the old, so placement ended at -83.2 ps (-30.0 ps before) and
-  global routing at -38.2 ps with -0.96 ns TNS (-24.8 ps and -0.18 ns before). Each ECO round now
-  routes every signal net but the held trunk again from its global route, since routing only the
-  changed nets failed (runs `mended-eco-1` and `mended-eco-2`). The first round reached -23.5 ps
-  (run `mended-eco-3`), the second -31.1 ps (`mended-eco2-1`); a third round gained nothing and
-  left the chain (`mended-eco3-1`, at commit `c602689`). Incremental rerouting of the second
-  round's database stopped on pins without an access point, on registers that nothing had
-  changed, three times (runs `mended-reroute-1` to `-3`); the cause in the router is not known.
-  The reroute stage therefore routes every signal net but the trunk nets again (run
-  `mended-reroute-4`, 0 violations). On that wiring the threshold swap went from -42.4 ps
-  (-7.9 ns TNS) against the margin constraints to -32.6 ps with -2.66 ns TNS on 203 endpoints
-  (run `mended-eco4-1`), where its trial on the second round's own wiring had gone from -41.1 ps
-  (-2.9 ns) to -13.1 ps (`vt-mended-4`). The sign-off reads -22.6 ps at SS (run `whole-11`). The worst paths run from `u_walker[0]`'s `stage3_context` through
-  35 SLVT cells to the stack registers, whose clock gates have no hold left for a slower flavour.
-  Two variants of the gate step were tried and gave nothing (`vt-mended-6`, `vt-mended-7`).
-  Data slew also passes 320 ps on 3 pins at SS and 13 at FF (up to 327.6 ps), since the reroute
-  and the mend route after the last slew repair. Next: an ECO round of slew and setup repair on
-  the rerouted database before the swap, or a shorter path from `stage3_context` to the stack in
-  the RTL.
-- **The trunk count of the mended RTL's layout.** The mend stage copied 9 trunk nets back and
-  routed 5 nets beside them again, but the router laid the pin connections of `fabric_clk` and
-  `clknet_0_fabric_clk` again below M6: the rules report counts 3 trunk segments against 0 (run
-  `mended-mend-1`). The mend stage's own incremental routing stopped once on a fifth pin without
-  an access point; that pin is not yet in `flow/reroute_pins.txt`, whose change would make the
-  reroute and the mend run again.
+- **Clock skew of the mended RTL's layout.** The skew stage `eco5` meets setup at SS (+11.2 ps)
+  by clocking the 50 stack clock gates of `u_walker[0]` later with one to three `BUFx2` each,
+  and so the tree's skew is 135.1 ps at SS and 98.1 ps at TT against 80 ps, and its insertion at
+  SS 441.8 ps (run `own-mended-2`). Before the stage the layout met skew (76.9 ps) and missed
+  setup by 22.6 ps (runs `own-mended-1`, `whole-11`). The failing paths run from
+  `stage3_context` to the stack registers of walker 0 and cross about 120 to 160 um three times,
+  because placement put those registers at the far end of the band from the walker's third stage
+  (probe `skew-probe-1`). A trial that kept every register within the skew limit could delay only
+  25 gates and left setup at -29.7 ps against the margin constraints (`skew-trial-3`). Closing
+  both needs those registers placed beside the walker's third stage, or a shorter path in the
+  RTL, and so a new run of the flow from placement.
+- **Hold margin of the mended RTL's layout.** Hold meets by 0.96 ps at FF in both modes, on a
+  scan input (run `whole-13`). The SoC's flat timing can read a block's own paths a few
+  picoseconds differently, so this margin may not hold there.
+- **Timing before the skew stage.** The mended RTL's netlist starts worse than the last one:
+  ABC's downsizing relaxes every path up to the delay that its upsizing leaves, 926 ps on the new
+  netlist against 856 ps on the old, so placement ended at -83.2 ps (-30.0 ps before) and global
+  routing at -38.2 ps with -0.96 ns TNS. Each ECO round routes every signal net but the held trunk
+  again from its global route, since routing only the changed nets failed in those rounds (runs
+  `mended-eco-1` and `mended-eco-2`); the reroute stage does the same (run `mended-reroute-4`).
+  The threshold swap then ended at -32.6 ps against the margin constraints (run
+  `mended-eco4-1`), -22.6 ps by the sign-off command (run `whole-11`).
+- **The trunk count of the mended RTL's layout.** The rules report counts 20 trunk segments below
+  M6 against 0 (run `own-mended-2`). Two are on `fabric_clk` and `clknet_0_fabric_clk`, which
+  the mend stage copied back and whose pin connections its router laid again below M6 (3
+  segments in run `mended-mend-1`). The other 18 are on the leaf nets in front of the delayed
+  gates and the new nets between the skew buffers and the gates, which the rules report counts
+  as trunk nets and which the skew stage's incremental routing laid on M2 to M5; the stage has
+  no trunk routing of its own. The mend stage's incremental routing stopped once on a fifth pin
+  without an access point, which is not yet in `flow/reroute_pins.txt`: changing that list makes
+  the reroute and the mend run again.
+- **Reset X on the mended RTL.** The four-state reset check finds `ahb_hresp` unknown at the
+  fifth `fabric_clk` edge after the pins fall, the first edge that it reads, on the final and the
+  synthesis netlist (runs `own-mended-2`, `reset-x-synth-1`). The response flops are kept out of
+  the reset so that every access taken is answered with both cycles of ERROR. Read from the RTL,
+  not traced, `hresp` becomes known one edge later than the check allows.
+- `flow/eco_skew.tcl` repeats the timing set-up of `flow/eco_vt.tcl` and the net comparison,
+  fill removal and legalization of `flow/eco.tcl`, line for line. Those two stay unchanged so
+  that the stamped stages before the skew stage keep their inputs; the shared parts should move
+  into one file the next time those stages run.
 - **Release of the mended RTL.** No release run has judged the mended RTL, and no tag carries
-  it. The whole flow takes more than 8 hours and the sign-off more than one, so a change to a
-  stage costs a working session.
+  it. The whole flow takes more than 8 hours and the sign-off more than one and a half, so a
+  change to a stage costs a working session.
 - On the RTL before the mend, setup met at SS by 10.3 ps and hold by 7.2 ps (at FF), both thin.
   The SoC's flat timing, with its own wires at the block's pins, can read the block's own paths a
   few picoseconds differently; the integration notes give the margins.
-- The clock tree misses its insertion limit at SS only (380.0 ps against 350 ps; 305.7 ps at TT
-  and 269.2 ps at FF pass, and skew passes at every corner). Three attempts are recorded:
+- On closure pass 8's database the clock tree misses its insertion limit at SS only (380.0 ps
+  against 350 ps; 305.7 ps at TT and 269.2 ps at FF pass, and skew passes at every corner); on
+  the mended layout before the skew stage 383.4 ps, and after it 441.8 ps with skew missed (see
+  above). Three attempts are recorded:
   leaf-level clock gates, a buffered trunk from the pin with the chains reordered by leaf
   driver, and SLVT clock cells with stronger tree buffers and 50 um leaf clusters after trials of
   seven variants. The tree from the southwest pin is four trunk buffers, six tree buffers and a
