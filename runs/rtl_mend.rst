@@ -457,8 +457,8 @@ Run ``whole-13`` is ``signoff run signoff/oce.toml -j 10 --record`` on the same 
 ``ci-22``, 24 min 32 s on five cores). It gives SIGNOFF OPEN: 27 checks pass and only the rate goal
 is open (62.48 walker-cycles per query against 48). Setup meets at SS by 11.2 ps (+265.5 ps at
 TT, +375.1 ps at FF), hold by 0.96 ps at FF in both modes on the scan input of
-``u_regs.counter[69]``, and data slew stays within 320 ps. drc, lvs, clocks, routing, ir (2.67% static drop,
-worst rail), power (74.35 mW) and the logic checks pass. The excerpt is ``runs/whole13_signoff.txt``,
+``u_regs.counter[69]``, and data slew stays within 320 ps. drc, lvs, clocks, routing, ir (2.67%
+static drop), power (74.35 mW) and the logic checks pass. The excerpt is ``runs/whole13_signoff.txt``,
 and ``runs/signoff.csv`` holds its figures. The own checks beside it are run ``own-mended-2``
 (section The skew stage): skew, insertion, the trunk count and the reset X check fail.
 
