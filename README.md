@@ -243,6 +243,9 @@ Its record is "Release 1.0: the whole sign-off and the release run".
   routing at -38.2 ps with -0.96 ns TNS. Each ECO round routes every signal net but the held trunk
   again from its global route, since routing only the changed nets failed in those rounds (runs
   `mended-eco-1` and `mended-eco-2`); the reroute stage does the same (run `mended-reroute-4`).
+  A third ECO round gained nothing and left the chain; its stage runs at commit `c602689`
+  (`make eco3` there, run `mended-eco3-1`), and its script is `flow/eco.tcl` with the margin
+  constraints, which stays in the tree.
   The threshold swap then ended at -32.6 ps against the margin constraints (run
   `mended-eco4-1`), -22.6 ps by the sign-off command (run `whole-11`).
 - **The trunk count of the mended RTL's layout.** The rules report counts 20 trunk segments below
