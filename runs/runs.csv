@@ -165,3 +165,4 @@ skew-trial-3,trial: the eco5 gate step with the registers' clock arrival capped 
 whole-12,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-2 in the chain's clone at b3dda55 on cores 0 to 9 (stopped by hand after 1 h 8 min to remove the two pending rows that nothing failed under any more; no verdict and no record; pass: lock; design; size; bench 16 of 16; structure; coverage; equiv; placement; lvs; gatesim 24 of 24; rtl; drc; mutants; grid; crossings; power; parasitics; corners; fail only on their stale pending rows: slack (setup at SS func +11.2 ps; TT +265.5 ps; FF +375.1 ps; hold +0.96 ps at FF in func and shift on u_regs.counter[69] SI) and electrical (data slew at most 314.1 ps); not judged: macros; routing; ir; clocks; sdc; constrained; exceptions; goals),11.2,0,0.96,,,
 ci-22,CI rehearsal: .ci/run in a fresh clone of 2038b0c with an empty HOME on cores 10 to 14 beside whole-13 (pass; 24 min 32 s),,,,,,
 whole-13,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-2 in the chain's clone at 2038b0c on cores 0 to 9 (SIGNOFF OPEN: 27 checks pass; open: goals (62.48 walker-cycles per query against 48); not applicable: frozen; antenna; rebuilt; levels; faults; record; setup at SS +11.2 ps; hold +0.96 ps at FF in both modes; data slew within 320 ps; drc; lvs; clocks 16 of 16; routing 6 of 6 pass; IR drop 2.67%; power 74.35 mW; 1 h 48 min; excerpt runs/whole13_signoff.txt),11.2,0,0.96,,0,
+ci-23,CI rehearsal: .ci/run in a fresh clone of 976e2d4 with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 20 min 53 s),,,,,,

@@ -111,7 +111,7 @@ No release run has judged the mended layout.
 | Slew | 320 ps data, 60 ps clock | data: pass in both modes at SS, TT and FF (the `test_mode` tree split in the ECO); release 1.0: 376.9 ps, 110 pins over at SS, every one a clock gate test input on the `test_mode` tree; clock: 57.1 ps at worst, and every item of the clocks check passes (106.4 ps on 41 pins on `signoff-1`) | run `whole-10` on the final database of run `eco4-4`; runs `release-1`, `signoff-1` |
 | Rules report (trunks, reserved tracks, padding) | 0, 0, 0 | 0, 0, 0 on the final database (pass), with drc and lvs clean; 14, 0, 0 in release 1.2, where the reroute stage routed parts of 7 trunk nets again below M6; 0, 0, 0 on the databases of closure pass 6, whose held trunk wires hid layout faults from the router; 139 in release 1.1, 126 in closure pass 2, 353 in run `route-5` | `make rules-report` on the final database of run `eco4-4`, in run `whole-10`; runs `whole-8`, `mend-2`; run records "Closure pass 6: clock trunks routed first and held fixed", "Closure pass 7: threshold swap on the routed database" and "Closure pass 8: trunk nets put back after the reroute" |
 | Hand-off views | built, abstract check 0 | every view built; 0 M7 obstructions or pin shapes on the 1,241 reserved tracks; Liberty models within 38.0, 27.7 and 22.5 ps of the block at SS, TT and FF at the compared ports (37.7, 27.4, 22.5 ps in release 1.2; 37.6, 27.8, 21.8 ps in release 1.1) | `make views` in run `whole-10` (`runs/whole10_views.txt`) |
-| CI | passes with an empty HOME, aim 20 min | pass in 24 min 32 s on five cores with an empty HOME at `2038b0c` (the records of the skew stage), beside the whole sign-off `whole-13`; 19 min 39 s on five cores at `eb97650` (the records of the mended layout's sign-off run); 28 min 51 s on three cores with an empty HOME at `683a2ad` (the reroute and mend of the mended layout), beside the whole sign-off `whole-11`; 19 min 37 s on five cores at `a3cc94f` (the ECO rounds and threshold swap of the mended layout), 17 min 12 s at `4c50db1` (the records of the mended RTL's flow), 19 min 14 s at `db13b92` (the mended RTL's bench, beside the chain), 17 min 16 s at `3264d67` (the records of closure pass 8), 18 min 6 s at `f1561de`, 17 min 1 s at `e2b371d` (the mend stage's first commit, beside a whole sign-off), 19 min 23 s at the tag `v1.2` (commit `f7fd3d9`), 17 min 22 s at `6bcbc8a` (the chain of release 1.2, beside its whole sign-off), 16 min 26 s at `2864907` (the records of closure pass 6), 16 min 45 s at `db22d36` (its chain), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met sixteen times, missed by 15 s once, and missed at `683a2ad` on three cores and at `2038b0c` on five, each beside a sign-off | `.ci/run` on fresh clones of those commits, HOME empty |
+| CI | passes with an empty HOME, aim 20 min | pass in 20 min 53 s on five cores with an empty HOME at `976e2d4` (the records of the skew stage's sign-off), the machine otherwise idle; 24 min 32 s on five cores at `2038b0c` (the records of the skew stage), beside the whole sign-off `whole-13`; 19 min 39 s on five cores at `eb97650` (the records of the mended layout's sign-off run); 28 min 51 s on three cores with an empty HOME at `683a2ad` (the reroute and mend of the mended layout), beside the whole sign-off `whole-11`; 19 min 37 s on five cores at `a3cc94f` (the ECO rounds and threshold swap of the mended layout), 17 min 12 s at `4c50db1` (the records of the mended RTL's flow), 19 min 14 s at `db13b92` (the mended RTL's bench, beside the chain), 17 min 16 s at `3264d67` (the records of closure pass 8), 18 min 6 s at `f1561de`, 17 min 1 s at `e2b371d` (the mend stage's first commit, beside a whole sign-off), 19 min 23 s at the tag `v1.2` (commit `f7fd3d9`), 17 min 22 s at `6bcbc8a` (the chain of release 1.2, beside its whole sign-off), 16 min 26 s at `2864907` (the records of closure pass 6), 16 min 45 s at `db22d36` (its chain), 17 min 28 s at `48651b8` (the trunk trial's commit), 16 min 55 s at the tag `v1.1` (commit `1e2d643`), and 18 min 29 s at `02a212e` beside a sign-off run; 19 min 19 s at `fe983a3`, 20 min 15 s at `c6a7554`, 19 min 29 s at `ed37c28` (21 min 36 s at `fa0e195`; 40 min at `2d5f340`); the aim is met sixteen times, missed by 15 s once and by 53 s at `976e2d4`, and missed at `683a2ad` on three cores and at `2038b0c` on five, each beside a sign-off | `.ci/run` on fresh clones of those commits, HOME empty |
 
 ## Layout of the repository
 
