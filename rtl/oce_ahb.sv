@@ -98,13 +98,20 @@ module oce_ahb (
   assign check_fail = check_second & (reset_window | core_down);
   assign check_pass = check_second & !(reset_window | core_down);
 
+  // A data phase is held only while the bus waits on it, with ahb_hready low as this slave's
+  // own ahb_hreadyout is. A pending state that the bus does not wait on is left from power-up
+  // and is dropped at the next edge, so it raises no request and gets no response.
+  logic held;
+
+  assign held = pending & !ahb_hready;
+
   // A reset of this slave ends a data phase in ERROR even when the core's answer arrives
   // with it; the core's reset does so unless the core has answered.
-  assign finish = pending & request & acknowledge_synced & !reset;
-  assign cut_short = pending & (reset | (core_reset_synced & !finish));
+  assign finish = held & request & acknowledge_synced & !reset;
+  assign cut_short = held & (reset | (core_reset_synced & !finish));
   assign start_error = (address_phase & refused) | check_fail | cut_short | (finish & error);
   assign waiting = (address_phase & !refused) | check_first | check_pass
-                 | (pending & !finish & !cut_short);
+                 | (held & !finish & !cut_short);
 
   // The check flops are kept out of the reset so that every access that enters them is
   // answered; the reset shows in the window by the time they decide. A pending access that
@@ -118,7 +125,7 @@ module oce_ahb (
     if (reset) begin
       pending <= 1'b0;
     end else begin
-      pending <= check_pass | (pending & !finish & !cut_short);
+      pending <= check_pass | (held & !finish & !cut_short);
     end
   end
 
@@ -142,7 +149,7 @@ module oce_ahb (
 
   logic raise;
 
-  assign raise = pending & !request & !acknowledge_synced & !core_reset_synced;
+  assign raise = held & !request & !acknowledge_synced & !core_reset_synced;
 
   always_ff @(posedge clock) begin
     if (reset) begin
