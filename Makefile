@@ -194,7 +194,7 @@ early: ci-flow
 # The test command of the README, run by CI on every landing
 # The RTL checks and the flow through global placement share nothing, so they run side by side.
 # The RTL checks' output follows the flow's, and make fails if either part failed.
-ci: model-test
+ci: model-test check-ahb-reset-x
 	@mkdir -p build
 	@signoff run signoff/oce.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci \
 	  > build/ci_rtl.log 2>&1 & rtl=$$!; \

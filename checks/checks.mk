@@ -11,10 +11,11 @@ CHECKS_SELFTEST_DB ?= build/flow/3_place.odb
 CHECKS_ROUTED_DB ?= build/flow/6_final.odb
 CHECKS_SELFTEST_NETLIST ?= build/flow/synth/synth.v
 CHECKS_SELFTEST_DIR := $(CHECKS_DIR)/selftest
+CHECKS_AHB_BAD_RTL := tests/cases/oce_ahb_unknown_pending.sv
 
-.PHONY: checks check-slvt-share check-utilization check-reset-x checks-selftest
+.PHONY: checks check-slvt-share check-utilization check-reset-x check-ahb-reset-x checks-selftest
 
-checks: check-slvt-share check-utilization check-reset-x
+checks: check-slvt-share check-utilization check-reset-x check-ahb-reset-x
 
 # check_input NAME, FILE
 define check_input
@@ -39,6 +40,10 @@ check-utilization:
 check-reset-x:
 	$(call check_input,$@,$(CHECKS_NETLIST))
 	$(call run_check,$@,$(CHECKS_DIR)/reset_x.txt,^RESET_X PASS,nice checks/reset_x.sh $(CHECKS_NETLIST) $(CHECKS_DIR)/reset_x)
+
+check-ahb-reset-x:
+	$(call check_input,$@,rtl/oce_ahb.sv)
+	$(call run_check,$@,$(CHECKS_DIR)/ahb_reset_x.txt,^AHB_RESET_X PASS,nice checks/ahb_reset_x.sh rtl/oce_ahb.sv $(CHECKS_DIR)/ahb_reset_x)
 
 # Self-test
 # Each script must pass its unmodified input and fail a copy with a planted fault, printing the
@@ -108,6 +113,11 @@ checks-selftest:
 	@python3 checks/drop_reset.py $(CHECKS_SELFTEST_NETLIST) $(CHECKS_SELFTEST_DIR)/no_reset.v query_ready
 	$(call must_fail,reset_x,$(CHECKS_SELFTEST_DIR)/reset_x_bad.log,^RESET_X FAIL,\
 	  nice checks/reset_x.sh $(CHECKS_SELFTEST_DIR)/no_reset.v $(CHECKS_SELFTEST_DIR)/reset_x_bad)
+
+	$(call must_pass,ahb_reset_x,$(CHECKS_SELFTEST_DIR)/ahb_reset_x_good.log,^AHB_RESET_X PASS,\
+	  nice checks/ahb_reset_x.sh rtl/oce_ahb.sv $(CHECKS_SELFTEST_DIR)/ahb_reset_x_good)
+	$(call must_fail,ahb_reset_x,$(CHECKS_SELFTEST_DIR)/ahb_reset_x_bad.log,^UNKNOWN ahb_hresp,\
+	  nice checks/ahb_reset_x.sh $(CHECKS_AHB_BAD_RTL) $(CHECKS_SELFTEST_DIR)/ahb_reset_x_bad)
 	@echo "checks-selftest: every check passed its input and failed its planted fault"
 
 # Manufacturability rules on the routed database

@@ -445,6 +445,11 @@ The response is ERROR for:
 - a transfer whose data phase is still waiting at the third ``fabric_clk`` edge after
   ``fabric_rst_n`` falls. The first cycle of its ERROR response follows that edge.
 
+The slave keeps a data phase only while ``ahb_hready`` is low, as the AHB-Lite
+interconnect drives it from the slave's own ``ahb_hreadyout`` during that phase. A slave
+state that shows a data phase while ``ahb_hready`` is high can only come from power-up,
+and it is dropped at the next edge without a response.
+
 The slave answers every transfer whose address phase it takes, during its reset as well:
 one refused by either reset may have up to two wait states before its ERROR response. Apart from
 those responses, ``ahb_hreadyout`` is high and ``ahb_hresp`` low while the slave is in reset.

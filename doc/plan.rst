@@ -398,6 +398,13 @@ domain, show both pins as they were at the access's address phase. An access fou
 reset window, or still waiting when the slave's own reset acts, ends with the two-cycle
 ERROR.
 
+The slave holds a data phase only while ``ahb_hready`` is low, which it is while the
+slave's own ``ahb_hreadyout`` is low in that phase. Its pending flop has only the
+synchronous reset, so after power-up it can show a data phase that nobody started. With
+``ahb_hready`` high such a state is dropped at the next edge, and it raises no request and
+gets no response. The outputs are then known a few edges after power-up, before the
+synchronized reset acts.
+
 Clocks, resets and modes
 ------------------------
 

@@ -315,6 +315,14 @@ and requires it to fail.
      - ``check-reset-x``
      - no unknown value
      - The register of ``query_ready`` without its reset
+   * - Four-state reset simulation of the AHB-Lite slave's RTL in Icarus, ``oce_ahb`` behind the
+       fabric reset synchronizer as the top wires it, with the stimulus of the netlist check and
+       the bus idle: ``ahb_hreadyout`` and ``ahb_hresp`` are 0 or 1 at every ``fabric_clk`` edge
+       from the fifth after both reset pins fall to the fortieth after they rise
+     - ``check-ahb-reset-x``
+     - no unknown value
+     - A slave whose pending state is not masked by ``ahb_hready``, so that its power-up value
+       reaches ``ahb_hresp`` until the synchronous reset acts
    * - Manufacturability rules on the routed database (``flow/rules.tcl``)
      - ``rules-report``
      - 0, 0 and 0
