@@ -10,20 +10,16 @@ to place, connect, time and test the block. The behaviour at the ports and regis
 Argentino-OCE interface document, and the sizes and margins behind the figures here are derived
 in the Physical plan.
 
-Measured figures come from the final database of closure pass 8 (run ``eco4-4``), judged by its
-whole sign-off (run ``whole-10`` at commit ``7d94ae7``), which is not signed off. That database
-holds the RTL before the mend of commit ``2ec8c42`` (run record "RTL mend: reset windows of the
-AHB-Lite slave and the insert slots"); the mended RTL's layout is not yet a hand-off, so these
-figures stay those of closure pass 8 until it is. On that layout, after the skew stage ``eco5``,
-the worst setup path at the slow corner meets by 11.2 ps and the worst hold path, at the fast
-corner in both modes, by 0.96 ps (run ``whole-13``); the Liberty models lie within 36.4, 26.4
-and 21.4 ps of the block at SS, TT and FF at the compared ports (run ``own-mended-2``); but its
-clock skew at SS is 135.1 ps against the 80 ps limit, since the stage clocks the stack registers
-of one walker later to meet setup. Release 1.2 (run
-``whole-8``) differs from it in the wiring of 7 clock trunk nets and of one signal net beside them, and in
-the cells that the threshold swap chose. Every timing figure at the slow and fast corners
-that involves an SRAM macro is an estimate, because the kit has typical views only for the
-macros and every corner reads those.
+Measured figures come from the hand-off database, the final database of closure pass 8 (run
+``eco4-4``, commit ``7d94ae7``), judged by its whole sign-off (run ``whole-10``), which is not
+signed off. Its netlist and GDS hold an RTL with two faults at the ports, which the present RTL
+mends. A transfer whose address phase falls at the first three ``fabric_clk`` edges after
+``fabric_rst_n`` falls gets OKAY, with read data 0, and a write there may be lost or may land.
+After a dropped insert leaves the insert port in the same cycle as a held insert moves into the
+queue, ``insert_ready`` stays throttled until a core reset restores the full rate. Until the
+present RTL's layout replaces this database, software should not access the slave around a slave
+reset. Every timing figure at the slow and fast corners that involves an SRAM macro is an
+estimate, because the kit has typical views only for the macros and every corner reads those.
 
 Pins
 ----

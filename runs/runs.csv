@@ -166,3 +166,9 @@ whole-12,signoff run signoff/oce.toml -j 10 --record on the final database of me
 ci-22,CI rehearsal: .ci/run in a fresh clone of 2038b0c with an empty HOME on cores 10 to 14 beside whole-13 (pass; 24 min 32 s),,,,,,
 whole-13,signoff run signoff/oce.toml -j 10 --record on the final database of mended-final-2 in the chain's clone at 2038b0c on cores 0 to 9 (SIGNOFF OPEN: 27 checks pass; open: goals (62.48 walker-cycles per query against 48); not applicable: frozen; antenna; rebuilt; levels; faults; record; setup at SS +11.2 ps; hold +0.96 ps at FF in both modes; data slew within 320 ps; drc; lvs; clocks 16 of 16; routing 6 of 6 pass; IR drop 2.67%; power 74.35 mW; 1 h 48 min; excerpt runs/whole13_signoff.txt),11.2,0,0.96,,0,
 ci-23,CI rehearsal: .ci/run in a fresh clone of 976e2d4 with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 20 min 53 s),,,,,,
+fn-2,signoff run --only lock;design;bench;coverage;mutants -j 7 on the RTL of 018460c (the slave holds a data phase only while ahb_hready is low) on cores 8 to 14: bench 16 of 16; coverage 100% lines and 98.5% branches; mutants 28 of 30 and 17 of 20 with the same five survivors; about 8 min 30 s,,,,,,
+ahb-reset-x-1,checks/ahb_reset_x.sh (four-state simulation of oce_ahb behind the fabric reset synchronizer in Icarus from an unknown power-up state) on the slave of 018460c: pass (both outputs known at 52 of 52 checked edges); on the slave of 2ec8c42 (tests/cases/oce_ahb_unknown_pending.sv): fail (ahb_hresp unknown at 1 edge; the fifth fabric_clk edge after the fall); under a second each,,,,,,
+reset-x-synth-2,checks/reset_x.sh on the synthesis netlist of 018460c (pass: every control output known at every edge; 625 core_clk and 312 fabric_clk edges; 39 s),,,,,,
+pass9-synth,synthesis of the RTL of 018460c from an empty build folder in the clone /work/chain on cores 0 to 7 (129900 cells; 10 min 9 s),,,,,,
+pass9-place,placement of pass9-synth (4979 endpoints failing before repair at -304.1 ps; 26 min 46 s; against mended-place: -83.2 ps and -124.6 ns; the stack registers of u_walker[0] lie at x 75 to 96 um beside its third stage at x 30 to 78 um),-25.7,-4091,13.3,,,20615
+ci-24,CI rehearsal: .ci/run in a fresh clone of 47789bb with an empty HOME on cores 10 to 14 beside the clock tree and global routing of closure pass 9 (pass; 24 min 54 s),,,,,,
