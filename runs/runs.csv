@@ -172,3 +172,6 @@ reset-x-synth-2,checks/reset_x.sh on the synthesis netlist of 018460c (pass: eve
 pass9-synth,synthesis of the RTL of 018460c from an empty build folder in the clone /work/chain on cores 0 to 7 (129900 cells; 10 min 9 s),,,,,,
 pass9-place,placement of pass9-synth (4979 endpoints failing before repair at -304.1 ps; 26 min 46 s; against mended-place: -83.2 ps and -124.6 ns; the stack registers of u_walker[0] lie at x 75 to 96 um beside its third stage at x 30 to 78 um),-25.7,-4091,13.3,,,20615
 ci-24,CI rehearsal: .ci/run in a fresh clone of 47789bb with an empty HOME on cores 10 to 14 beside the clock tree and global routing of closure pass 9 (pass; 24 min 54 s),,,,,,
+pass9-scan,scan stitching of pass9-place (1 min 3 s),,,,,,
+pass9-cts,clock tree of pass9-place (mean arrival core 322.9 ps and fabric 320.3 ps at SS estimated after 11 chain buffers; setup -158.0 ps and hold -73.3 ps before repair; 1914 hold buffers; setup -23.4 ps after repair; 29 min 50 s; against mended-cts: -209.8 ps before repair and 1541 hold buffers),,,,,,
+pass9-grt,global route of pass9-cts (setup -77.7 ps and -45.3 ns after routing; -67.4 ps after slew repair; -12.9 ps after sizing; -13.3 ps and -84 ps after setup repair; hold -1.1 ps; overflow 0; trunk guides below M6 219 to 0; 18 min 10 s; against mended-grt: -38.2 ps and -955 ps),-13.3,-84,-1.1,0,,
