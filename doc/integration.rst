@@ -70,7 +70,8 @@ the east. Pins keep at least two tracks between them. Every port has a buffer of
 the block, so the SoC sees one input pin or one driver per port.
 
 ``core_clk`` enters at the southwest corner, where the SoC's clock spine ends. Its pin is an M5
-shape 0.024 um wide and 0.5 um long whose centre line is at x = 2.988 um on the south edge, on an M5 track.
+shape 0.024 um wide and 0.5 um long, on an M5 track, whose centre line is at x = 2.988 um on the
+south edge.
 
 Clocks
 ------
@@ -105,15 +106,15 @@ In scan shift both pins must be driven at 100 MHz from one tester source, in pha
 from core flops into fabric flops, and that step is timed as a synchronous transfer between the
 two trees.
 
-The insertion delay of ``core_clk``, from the pin to the block's registers, is 380.0 ps at the
-slow corner, 305.7 ps at the typical and 269.2 ps at the fast corner on the final database of
-run ``eco4-4`` (run ``whole-10``), with 65.9, 55.3 and 51.7 ps of skew. The tree drives the SRAM
-clock pins, whose load comes from the typical views, and the earliest sink is one of them, so the
-insertion and skew at the slow and fast corners are estimates. The slow figure misses the
-specification's limit, and the block is not signed off. The specification's limits
-are 350 ps of insertion and 80 ps of skew. The timing models carry the insertion of each corner
-as the ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs of the clock pins, so the SoC's
-clock tree can balance its own flops against the block's registers.
+The insertion delay of ``core_clk``, from the pin to the block's registers, is 380.0 ps at the slow
+corner, 305.7 ps at the typical and 269.2 ps at the fast corner on the final database of run
+``eco4-4`` (run ``whole-10``), with 65.9, 55.3 and 51.7 ps of skew. The tree drives the SRAM clock
+pins, whose load comes from the typical views, and the earliest sink is one of them, so the
+insertion and skew at the slow and fast corners are estimates. The specification's limits are
+350 ps of insertion and 80 ps of skew. The slow insertion misses its limit, and the block is not
+signed off. The timing models carry the insertion of each corner as the ``max_clock_tree_path`` and
+``min_clock_tree_path`` arcs of the clock pins, so the SoC's clock tree can balance its own flops
+against the block's registers.
 
 Resets
 ------
@@ -212,13 +213,14 @@ the reserved tracks, M5 and M6 straps every 5.4 um, and the M1 and M2 cell rails
 of every strap are in the LEF abstract.
 
 The specification's static drop limit is 3% of the supply per rail, shared between the block
-and the SoC, since their drops add. The block's own static drop is 2.67% on VDD and 2.36% on VSS with ideal supplies at its M9
-pins (run ``whole-10``, an estimate, since the SRAMs' power comes from their typical views),
-which leaves 0.33% and 0.64% of the 3% to the SoC's grid. The specification takes 6 mW for each of the four leaf banks, 3 mW for each of the four
-node banks and 2 mW for the queue macro, 38 mW in all (estimate). The power of the whole block at
-800 MHz is 74.5 mW at the typical corner with the activity of the sign-off command's own simulation (run ``whole-10``),
-60.7 mW of it in the macros, taken from the specification's figures above and the macros'
-Liberty, so the total is an estimate.
+and the SoC, since their drops add. The block's own static drop is 2.67% on VDD and 2.36% on VSS
+with ideal supplies at its M9 pins (run ``whole-10``, an estimate, since the SRAMs' power comes
+from their typical views), which leaves 0.33% and 0.64% of the 3% to the SoC's grid. The
+specification takes 6 mW for each of the four leaf banks, 3 mW for each of the four node banks
+and 2 mW for the queue macro, 38 mW in all (estimate). The power of the whole block at 800 MHz is
+74.5 mW at the typical corner with the activity of the sign-off command's own simulation (run
+``whole-10``), 60.7 mW of it in the macros, taken from the specification's figures above and the
+macros' Liberty, so the total is an estimate.
 
 Routing over the block
 ----------------------

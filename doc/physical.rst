@@ -2,10 +2,9 @@ Physical plan
 =============
 
 The block is implemented flat as one level, ``oce``, on ASAP7 with the team's own Yosys and
-OpenROAD scripts in ``flow/``. This section derives the main sizes and margins of that
-implementation: the port budgets, the outline, the macro row and its channels, the pins, the power
-grid, the clock tree and the manufacturability rules. Figures measured on the first placement are
-in the run records, and figures that rest on the typical-only SRAM models are estimates.
+OpenROAD scripts in ``flow/``. Its sizes and margins follow from the specification's budgets, as
+derived below. Figures measured on a layout are in the run records, and figures that rest on the
+typical-only SRAM models are estimates.
 
 Port budgets
 ------------
@@ -64,11 +63,11 @@ its own clock into its synchronizer, with no hold check.
 Outline and utilization
 -----------------------
 
-The outline is a 3:2 rectangle whose core held the netlist frozen at RTL freeze (four walkers)
-and the nine macros at 52%. It was derived once, as below, and is now frozen at 317.52 x 211.68 um
-(67,213 um2, the specification's die area), so the floorplan script types it and later netlists
-are placed in the same outline. With a core margin of 2.16 um on each side (eight rows, and a
-multiple of the M4 track pitch), the die height ``H`` solved
+The outline is a 3:2 rectangle whose core held the netlist frozen at RTL freeze (four walkers) and
+the nine macros at 52%. It is frozen at 317.52 x 211.68 um (67,213 um2, the specification's die
+area), so the floorplan script types it and later netlists are placed in the same outline. With a
+core margin of 2.16 um on each side (eight rows, and a multiple of the M4 track pitch), the die
+height ``H`` solved
 
 .. math::
 
@@ -79,11 +78,10 @@ edge, and so the top edge of the macro row, on both the row grid (0.27 um) and t
 (0.048 um) on which the macro pins lie.
 
 The nine macros cover 14,215 um2 (four leaf banks of 33.25 x 84 um, four node banks of
-16.72 x 42 um and the 8.36 x 28 um queue). The plan's first estimate of 9,000 um2 of standard
-cells would have given a core of 44,650 um2, about 259 x 173 um. The first synthesis at four
-walkers gave 19,483 um2 of standard cells, hence the die of 317.52 x 211.68 um, with a core of
-313.20 x 207.36 um at 51.9%. The synthesis with the register arrays mapped word by word gives
-19,525 um2 in 143,129 cells, at 52.0% of the same core.
+16.72 x 42 um and the 8.36 x 28 um queue). The first synthesis at four walkers gave 19,483 um2 of
+standard cells, hence the die of 317.52 x 211.68 um, with a core of 313.20 x 207.36 um at 51.9%.
+The synthesis with the register arrays mapped word by word gives 19,525 um2 in 143,129 cells, at
+52.0% of the same core.
 
 Macro row and channels
 ----------------------
@@ -101,9 +99,8 @@ core width of 313.2 um that gives two leaf channels of 34.3 um and a node channe
 The west half of the row is stacked from the west core edge and the east half from the east core
 edge, each macro origin on the site grid, so the row is flush with both side edges.
 In each node stack the lower macro sits 0.576 um (12 M4 tracks) below the upper one, since the
-upper macro's lowest pin lies on its bottom edge and its access wire broke M4 spacing to an
-abutting macro (the two detailed-routing violations left in run ``route-5``); the row is then
-84.576 um tall at the node stacks.
+upper macro's lowest pin lies on its bottom edge and its access wire breaks M4 spacing to an
+abutting macro. The row is therefore 84.576 um tall at the node stacks.
 
 The channels carry the hold buffers at the macro inputs, about five per input at the fast
 corner. A leaf bank has 8 + 256 + 3 = 267 inputs, so one leaf channel holds about 2 x 267 x 5 =
@@ -135,7 +132,7 @@ Pins
      - ``result_*`` (130)
      - Below the macro row
    * - South
-     - ``ahb_*`` (85), ``fabric_clk``, ``fabric_rst_n``
+     - ``ahb_*`` (86), ``fabric_clk``, ``fabric_rst_n``
      - 15% to 45% of the width, west of centre
    * - South
      - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
@@ -202,33 +199,29 @@ The static drop limit is 3% of the supply, 21 mV at the typical corner. The macr
 The M8 and M9 straps are the supply pins, so the SoC feeds them along their length and the drop
 builds up in M7 and below. A 5.4 x 5.4 um cell of the M5 and M6 mesh serves about 1.1 um2 of
 macro-free core per mW, and the M1 and M2 rails carry no more than 2.7 um of cells' current
-before they reach a strap. We expect well under 1% of drop from the block itself, which leaves
-the rest of the 3% to the SoC's grid above M9. The sign-off drop check measures it on the
-routed database.
-
-The first whole sign-off (run ``signoff-1``) measured 3.39% on VDD and 3.11% on VSS, worst at
-the insert queue macro at the west end, far above that estimate. Only the minimum-width M7
-straps and their vias lead from the M8 supply pins down to the M6 mesh, so the grid now places
-them at 5.12 um instead of 10.24 um, which doubles the M7 straps and their vias at the cost of
-about 4% of M7's tracks. The drop has not been measured on the new grid.
+before they reach a strap. Only the minimum-width M7 straps and their vias lead from the M8
+supply pins down to the M6 mesh, so most of the block's drop builds up there. The M7 straps are
+therefore placed at 5.12 um rather than 10.24 um, which doubles them and their vias at the cost of
+about 4% of M7's tracks (at 10.24 um the drop reached 3.39% on VDD, worst at the insert queue
+macro, in run ``signoff-1``). The sign-off drop check measures the drop on the routed database,
+and what it leaves to the SoC's grid above M9 is in the Argentino-OCE integration notes (Power).
 
 Clock tree
 ----------
 
 ``core_clk`` enters at the southwest corner and must reach the far end of the macro row, about
 310 um east and 205 um north on the four-walker outline, within 350 ps of insertion and 80 ps of
-skew at the slow corner. Its
-trunk runs on M6 and M7 (about 12 ohm and 0.16 fF per um) in segments of about 100 um, each
-driven by a BUFx12. Such a segment costs about 11 ps of wire and 25 ps of buffer at the slow
-corner, so the 515 um of trunk to the farthest tap takes about 190 ps. The taps sit at the
-centres of the walkers, the three channels, the ingress and insert region and the result region.
-Below each tap two levels of leaf drivers and the clock gates add about 120 ps on M2 to M5. That
-totals about 310 ps, leaving only 40 ps of the insertion budget, so the outline cannot grow
-much further without a faster trunk (wider wire or an H-tree from the core centre fed by one
-long M7 run). The skew budget of 80 ps is shared
-between the taps (40 ps, set by balancing the trunk) and the leaf levels (40 ps). The clock
-buffers and gates are SLVT, since with LVT ones the tree as built (below) stayed about 120 ps over
-the insertion limit at the slow corner. About 2,800 clock cells count in the 35% SLVT limit.
+skew at the slow corner. Its trunk runs on M6 and M7 (about 12 ohm and 0.16 fF per um) in segments
+of about 100 um, each driven by a BUFx12. Such a segment costs about 11 ps of wire and 25 ps of
+buffer at the slow corner, so the 515 um of trunk to the farthest tap takes about 190 ps. The taps
+sit at the centres of the walkers, the three channels, the ingress and insert region and the result
+region. Below each tap two levels of leaf drivers and the clock gates add about 120 ps on M2 to M5.
+That totals about 310 ps, leaving only 40 ps of the insertion budget, so the outline cannot grow
+much further without a faster trunk (wider wire or an H-tree from the core centre fed by one long
+M7 run). The skew budget of 80 ps is shared between the taps (40 ps, set by balancing the trunk)
+and the leaf levels (40 ps). The clock buffers and gates are SLVT, since on the tree database of
+run ``cts-3`` the LVT tree reached 493.5 ps of insertion at the slow corner and the SLVT one, with
+stronger buffers and 50 um clusters, 374.0 ps. About 2,800 clock cells count in the 35% SLVT limit.
 
 The SRAM clock pins hang on the register tree. The leaf banks' clock pins sit at the north end
 of the row, the farthest sinks from the clock pin, so their taps take the longest trunk branch.
@@ -239,8 +232,8 @@ its half of the crossing, a few hundred flops near the pins.
 Manufacturability rules
 -----------------------
 
-``flow/rules.tcl`` applies the rules at set-up, and ``checks/rules_report.tcl`` reports on them on the
-routed database.
+``flow/rules.tcl`` applies the rules at set-up, and ``checks/rules_report.tcl`` reports on them on
+the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -258,15 +251,14 @@ routed database.
      - ``reserved_track_shapes``: M7 wires, vias, supply shapes and pins of the block that
        touch a reserved track
    * - Clock trunks on M6 and M7 apart from pin access
-     - The clock layer range is M6 to M7. The global router gives it only to clock nets without a
-       register clock pin, and a clock gate's clock pin counts as one, so the global routing
-       stage routes every trunk net again on its own with M2 to M5 closed (see Routing)
+     - The clock layer range is M6 to M7, and the global routing stage routes every trunk net
+       again on its own with M2 to M5 closed (see Clock tree as built and Routing)
      - ``trunk_wire_off_m6_m7``: trunk segments below M6 that leave the 1 um pin-access box of
        every pin on their net
 
-The report prints the three counts as ``name count`` lines and exits non-zero unless all three
-are zero. The padding costs about 8% of row length for a scan flop (two sites on a 25-site
-cell) and more for the small five-pin gates. The reserved tracks take a quarter of M7's signal capacity,
+The report prints the three counts as ``name count`` lines and exits non-zero unless all three are
+zero. The padding costs about 8% of row length for a scan flop (two sites on a 25-site cell) and
+more for the small five-pin gates. The reserved tracks take a quarter of M7's signal capacity,
 which matters only for the clock trunks and the long nets between the walkers and the banks.
 
 Scan chains
@@ -274,11 +266,11 @@ Scan chains
 
 Synthesis maps every flop to an SDFH scan flop, and the layout stitches them into eight chains
 after placement, so that each flop's scan input comes from a neighbour. ``flow/scan.tcl`` orders
-the flops along a serpentine of 10 um columns from the east edge to the west, alternately
-upward and downward, and cuts that order into eight chains whose lengths differ by at most one
-flop (2,302 or 2,301 of 18,411). Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``,
-both through a BUFx4 of their own beside the pin. The kit's scan flops have only an inverting
-output, so a chain inverts when its length is odd.
+the flops along a serpentine of 10 um columns from the east edge to the west, alternately upward
+and downward, and cuts that order into eight chains whose lengths differ by at most one flop. Each
+chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``, both through a BUFx4 of their own
+beside the pin. The kit's scan flops have only an inverting output, so a chain inverts when its
+length is odd.
 
 The fabric-domain flops form the tail of chain 7, behind a lockup latch (DLLx1, open while
 ``core_clk`` is low) after the last core flop. The latch holds the core flop's bit through the
@@ -290,214 +282,177 @@ The stitching writes the chain list beside the netlist, and the scan shift check
 Clock tree as built
 -------------------
 
-The first full pass let OpenROAD's tree builder handle the clock gates, and it gave each of the
-206 gates a subtree of its own and balanced the free flops against them with delay buffers, so
-the tree was ten to thirteen buffers deep (575 ps of insertion at the slow corner in run
-``cts-1``, 585 ps extracted on the final database). The tree stage now builds the planned
-structure in three steps.
+OpenROAD's tree builder, left to handle the clock gates, gives each gate a subtree of its own and
+balances the free flops against them with delay buffers, ten to thirteen buffers deep (575 ps of
+insertion at the slow corner in run ``cts-1``). The tree stage (``flow/cts.tcl``) therefore builds
+the planned structure itself, in three steps.
 
 First, every flop gets a leaf driver beside it. Each clock gate's flops are split into groups of
 at most 16 within 24 um (half perimeter), by halving the longer side of their box, and each group
 gets its own copy of the gate (ICGx2) at its centre, with the gate's enable and test inputs.
-The flops without a gate get a BUFx4 leaf buffer per group in the same way. Run ``cts-2`` gave
-2,146 copies of the 206 gates and 212 leaf buffers. The copies multiply the fanout of each
-enable, so the enables are buffered right away. A copy's clock arrives one leaf driver ahead of
-its flops' clocks, which shortens the clock gating check by about 60 ps at the slow corner.
+The flops without a gate get a BUFx4 leaf buffer per group in the same way (2,146 copies of the
+206 gates and 212 leaf buffers in run ``cts-2``). The copies multiply the fanout of each enable,
+so the enables are buffered right away. A copy's clock arrives one leaf driver ahead of its
+flops' clocks, which shortens the clock gating check by about 60 ps at the slow corner.
 
 Second, each scan chain is reordered so that the flops of one leaf driver follow each other, with
 the synchronizer pairs kept whole and chain 7's fabric tail kept behind its lockup latch. Most
-shift paths then run between flops of one driver. In run ``cts-2``, before this step existed,
-7,705 of the 10,881 hold buffers sat on scan inputs, and the reordering removed 6,498 of them in a
-trial on that database.
+shift paths then run between flops of one driver and need no hold buffers (the reordering
+removed 6,498 of the 7,705 hold buffers on scan inputs in a trial on the database of run
+``cts-2``).
 
 Third, the tree builder runs on the two root nets only, so it drives the leaf drivers' inputs in
 clusters of up to 20 within 50 um and builds nothing below them. Its buffers are BUFx8 to BUFx16f
-with a BUFx16f root. Clusters of 80 um put up to 65 ps of wire behind their buffers, and on the
-tree database of run ``cts-3`` the SLVT tree with 50 um clusters reached 374.0 ps of insertion
-and 61.4 ps of skew at the slow corner with estimated wires, against 493.5 ps and 76.0 ps for
-the LVT tree of that run (Closure pass 3, Clock tree trials). A BUFx16f at the ``core_clk``
-pin and repeaters every 80 um carry the clock to the builder's root at the centre of the sinks,
-a wire that the port's driver had driven (112 ps at the slow corner). The SRAM clock pins are
-taken off the net before the tree and each gets a BUFx12 beside the pin, driven from the tree
-one level above its nearest leaf driver. The ``fabric_clk`` tree gets a chain of BUFx4 at its pin that brings its
-mean arrival to the core tree's at the slow corner, since the tester drives both pins from one
-source in shift. In run ``cts-2`` (before the pin buffer and the repeaters) the tree was six
-buffers and a leaf driver deep, with mean arrivals of 441.3 ps (core) and 451.1 ps (fabric, 13
-chain buffers) at the slow corner with estimated wires. That still misses the 350 ps insertion
-limit.
+with a BUFx16f root. A cluster spans at most 50 um, since clusters of 80 um put up to 65 ps of
+wire behind their buffers. A BUFx16f at the ``core_clk`` pin and repeaters every 80 um carry the
+clock to the builder's root at the centre of the sinks, a wire that the port's driver would
+otherwise drive (112 ps at the slow corner). The SRAM clock pins are taken off the net before the
+tree and each gets a BUFx12 beside the pin, driven from the tree one level above its nearest leaf
+driver. The ``fabric_clk`` tree gets a chain of BUFx4 at its pin that brings its mean arrival to
+the core tree's at the slow corner, since the tester drives both pins from one source in shift.
 
-The nets from the root to the leaf drivers' inputs are the trunks. The global router gives the
-clock layer range (M6 to M7) only to clock nets without a register clock pin. The clock pin of a
-clock gate counts as one, so the nets into the leaf clock gates took the signal range: on the
-routed database of run ``route-5`` the rules report counted 353 trunk segments below M6 on 135
-trunk nets. The global routing stage therefore routes the trunk nets a second time, alone, with
+Hold repair after the tree also times the crossing paths between the two clocks, which have no
+hold check in functional use but need one in shift, and the stage repairs the scan enable and
+test mode trees for slew once the tree is built.
+
+The nets from the root to the leaf drivers' inputs are the trunks, and the leaf nets take the
+signal range. The global router gives the clock layer range (M6 to M7) only to clock nets without
+a register clock pin. The clock pin of a clock gate counts as one, so the nets into the leaf clock
+gates would take the signal range (353 trunk segments below M6 on 135 trunk nets in run
+``route-5``). The global routing stage therefore routes the trunk nets a second time, alone, with
 the capacity of M2 to M5 set to zero, so that below M6 they keep only the stacked vias to their
-pins, while every other net keeps its guides from the first route (see Routing). Leaf nets take
-the signal range. Hold repair after the tree also
-times the crossing paths between the two clocks, which have no hold check in functional use but
-need one in shift, and the stage repairs the scan enable and test mode trees for slew once the
-tree is built.
+pins, while every other net keeps its guides from the first route.
 
-The detailed router takes those guides as a preference. Where a short run on M3 to M5 is cheaper
-than the via stack to M6, it joins nearby trunk pins below M6, and 139 such segments remained on
-the final database of release 1.1. So the trunk stage (``flow/trunk.sh``) detail-routes the 184
-trunk nets alone, between global and detailed routing, before any other net has a wire:
+Routing
+-------
+
+After the tree, the stages run in the order ``grt``, ``trunk``, ``route``, ``eco``, ``eco2``,
+``reroute``, ``mend``, ``eco4`` and ``eco5``, and ``final`` and ``gds`` then add the fill and
+write the layout.
+
+Global routing keeps half of M2, 35% of M3 and 10% of every layer above free, because pin access
+takes much of M2 and M3 before any net is routed. Together with placement at a target density of
+0.52, routability-driven, these settings took the detailed router's first pass from 62,667
+violations, most of them on M2 (end-of-line keep-out, shorts and spacing) while M5 carried 3% of
+its capacity, to 40,236 (runs ``route-3`` and ``route-5``). The stage then repairs setup on the
+global routes' parasitics, first by sizing, pin swaps and threshold swaps, then by buffering, and
+legalizes the changed cells under an incremental route. Its figures and paths are reported at
+that point. Last, the trunk nets are routed again as described in Clock tree as built, and the
+stage fails if any trunk guide below M6 is longer than one routing tile.
+
+The detailed router takes a trunk's guides as a preference, not a bound. Where a short run on M3
+to M5 is cheaper than the via stack to M6, it joins nearby trunk pins below M6 (139 such segments
+remained on the final database of release 1.1). So the trunk stage (``flow/trunk.sh``)
+detail-routes the 184 trunk nets alone, between global and detailed routing, before any other net
+has a wire:
 
 1. One session routes every trunk net with M2 to M5 blocked outside a window round each trunk
    cell (its box plus 0.9 um, inside the rules report's 1 um) and walls between overlapping
    windows (``flow/trunk_route.tcl``). Every other net is held back as a special net for the
    session.
-2. The rules report lists the trunk segments below M6 that are left. On the chain's database
-   there were 8: short M5 runs through a window opened for another net's cell, and M3 runs
-   between neighbouring gates where a wall was left out. Their nets are routed again in repair
-   sessions. Each session opens only the windows of its own nets' cells and holds every other
-   trunk net fixed. Nets whose cells lie within 6.8 um of each other go to different sessions.
-   The report is then read again, for up to three rounds.
+2. The rules report lists the trunk segments below M6 that are left. They are short M5 runs
+   through a window opened for another net's cell, and M3 runs between neighbouring gates where
+   a wall is left out. Their nets are routed again in repair sessions. Each session opens only
+   the windows of its own nets' cells and holds every other trunk net fixed. Nets whose cells
+   lie within 6.8 um of each other go to different sessions. The report is then read again, for
+   up to three rounds.
 
 The route stage and the ECO rounds hold the trunk wires fixed while they route the rest
 (``flow/trunk_hold.tcl``). For the session, each trunk net's wiring is copied into special
 wires, which the router reads as fixed shapes, and the net is marked special. Without that, the
-router ripped up and routed some trunk nets again where they met other nets, six of them below
-M6 (run ``route-trunk-1``). In closure pass 6 the first session left 8 trunk segments, one round
-of three repair sessions left 0, and the report stayed at 0 on the routed database, after each
-ECO round and on the final database. The run records "Rules report: clock trunks routed first
-inside cell windows (trial)" and "Closure pass 6: clock trunks routed first and held fixed" give
-the figures.
+router rips up and routes again some trunk nets where they meet other nets, partly below M6
+(run ``route-trunk-1``). Run record "Closure pass 6: clock trunks routed first and held fixed"
+gives the figures of the trunk stage and of the holding. Detailed routing runs on M2 to M7 with
+the reserved M7 tracks obstructed, and M8 and M9 carry only the supply straps and pins. The route
+stage runs in one session, since the held trunk nets have no regular wiring in the router's
+per-pass snapshots, so a later session cannot resume from one.
 
-Holding has a fault. The router does not judge the wires it lays against a held net's shapes by
-every rule, so it reported zero violations where the sign-off command's layout check then found
-spacing markers beside trunk wires and one short to a trunk net (closure pass 7). A stage
-``reroute`` after the last ECO round therefore runs the router once more with every net regular.
-It repairs those violations, and in doing so it routes parts of some trunk nets again below M6:
-the rules report counts 14 trunk segments on 7 nets on its database. Run record "Closure pass 7:
-threshold swap on the routed database" gives the figures. The router keeps the wires of nets
-without a violation. On the mended RTL's layout it stopped in its first pass on pins without an
-access point (DRT-1231), on registers that no ECO round had touched (run record "RTL mend: reset
-windows of the AHB-Lite slave and the insert slots"), three times even with the nets on the
-named pins routed from their global routes in a new session. The stage (``flow/reroute.sh``)
-therefore routes every signal net but the trunk nets from its global route, as the ECO rounds do,
-with the trunk nets regular. The mend stage's routing stays incremental: it removes the wiring of
-the nets on the pins that the router has named so on this layout (``flow/reroute_pins.txt``), so
-that they are routed from their global routes, and after a stop starts a new session from its
-input with the nets on the newly named pins added. After three such sessions, a last one routes
-as the reroute stage does.
+The last setup and hold misses are repaired on the routed database by a scripted ECO in two rounds
+(stages ``eco`` and ``eco2``, ``flow/eco.tcl``), the second on the database of the first. A round
+extracts its input, splits the ``test_mode`` tree's nets whose extracted slew passes 240 ps into
+groups of at most 16 loads within 20 um, repairs slew and hold, then setup by sizing, pin swaps and
+threshold flavours only, and puts a buffer in front of any hold endpoint that repair leaves.
+Rebuffering is left out, because on incremental global routes it stops the resizer. Only added and
+resized cells are legalized, and only the nets whose pins changed get new global routes. The
+detailed router then routes every signal net again from its global route, with the trunk wires held
+fixed, as the route stage does, since routing only the changed nets leaves thousands of violations
+after the router's first pass. A round times the nets that it changes on placement estimates, and
+the router then lays them otherwise, so its routed result falls short of its repaired slack (by
+43.2 and 19 ps in runs ``eco-9`` and ``eco2-2``). The second round sees the first round's changes
+extracted, and the misses that remain are left to the threshold swap, which changes no wire.
 
-Of the 84 trunk nets that the reroute changed, those 7 were the ones it left below M6, and 4 of
-them had no marker of the router's check on the reroute's input: the router re-laid them where
-it moved their pin connections or a neighbour. A stage ``mend`` after the reroute
-(``flow/mend.sh``) therefore puts each trunk net that the rules report names back as it was on
-the reroute's input, where the report counts none. It copies the net's wiring opcode by opcode
-from the reroute's input and compares the copy's segments and vias with the source
-(a copy made one database unit off stops the session, run ``mend-fault-1``). Once every net is
-copied, the router's own check reads a window round each; any other net that it names beside a
-copied net loses its wiring, and the detailed router routes those nets again around the trunk,
-with every net regular. A trunk net named beside a copied one is copied in turn if its wiring
-differs, in a new session. The check builds its view of the design at its first call in a
-session, so a first version that checked each net right after its copy saw only the first copy,
-and the sign-off command's lvs then found a short between a signal net and a copied trunk net
-(run ``whole-9``). On closure pass 7's database the check names one signal net, beside
-``clknet_leaf_2_core_clk``; the router routes it again to zero violations in 32 minutes, and the
-rules report reads 0 on the stage's database. The router also re-lays the pin connections of four
-copied nets inside their pin-access boxes, where its access points lie elsewhere than the copied
-wiring's, so the stage holds no net fixed and the rules report after it is the check. Run record
-"Closure pass 8: trunk nets put back after the reroute" gives the figures.
+Holding the trunk wires fixed hides faults from the router. It does not judge the wires that it
+lays against a held net's shapes by every rule, so it reports no violation where the sign-off
+command's layout check finds spacing markers beside trunk wires and shorts to trunk nets (run
+record "Closure pass 7: threshold swap on the routed database"). The reroute stage
+(``flow/reroute.sh``) therefore runs the router once more on the second ECO round's database with
+every net regular, so that it sees and repairs those violations. Where it keeps the wires of nets
+without a violation, the router can stop in its first pass on a pin without an access point
+(DRT-1231), even on a net that no ECO round has touched, so the stage routes every signal net but
+the trunk nets from its global route, as the ECO rounds do.
 
-Routing
--------
+In repairing, and where it moves a trunk net's pin connections or a neighbour, the reroute
+re-lays parts of some trunk nets below M6. The mend stage (``flow/mend.sh``) puts each trunk net
+that the rules report names on the reroute's database back as it was on the reroute's input,
+where the report must name none of them, and it stops if the report counts more segments than
+the 40 that it lists. ``flow/mend_restore.tcl`` copies each net's wiring opcode by opcode and
+stops if the copy's segments and vias differ from the source (run ``mend-fault-1`` shows it
+stopping on a copy made one database unit off). The router's own check builds its view of the
+design at its first call in a session, so it reads a window round each copied net only once every
+net is copied. Any other net that it names beside a copied net loses its wiring, and a trunk net
+so named whose wiring differs is copied in turn, in a new session, for up to three sessions. The
+detailed router then routes the nets without wiring around the trunk, with every net regular. It
+also re-lays the pin connections of some copied nets inside their pin-access boxes, where its
+access points lie elsewhere than the copied wiring's, so the stage holds no net fixed and the
+rules report on its result is the check. A count above zero is left to the sign-off's rules
+check. Run record "Closure pass 8: trunk nets put back after the reroute" gives the figures.
 
-Global routing keeps half of M2, 35% of M3 and 10% of every layer above free. Pin access takes
-much of M2 and M3 before any net is routed: with 10% free everywhere, the detailed router's first
-pass (run ``route-2``) took 1 hour 56 minutes and left 77,128 violations, 64% of them on M2
-(end-of-line keep-out, shorts and spacing), while M5 carried 3% of its capacity; with 30% and 20%
-(run ``route-3``) it still left 62,667. At first the trunks climbed into the clock layers beside
-the 206 clock gates and overflowed 1,865 gcells, because each gate carried a subtree of trunks.
-With the gates at the leaf level only the trunks above the leaf drivers take M6 and M7.
+The mend stage and ``eco5`` route incrementally, in sessions of ``flow/reroute.sh`` in which the
+router keeps the wires of nets without a violation. The first session also removes the wiring of
+the nets on the pins where the router has stopped so before (``flow/reroute_pins.txt``), so that
+they are routed from their global routes. After a stop, a new session starts from the stage's
+input with the nets on the newly named pins added, and after three such sessions a last one
+routes as the reroute stage does.
 
-The stage then repairs setup on the global routes' parasitics, first by sizing, pin swaps and
-threshold swaps, then by buffering, and legalizes the changed cells under an incremental route.
-Its figures and paths are reported at that point. Last, the trunk nets are routed again as
-described in Clock tree as built; the stage fails if any trunk guide below M6 is longer than one
-routing tile. In a trial on the tree database of run ``cts-2``, sizing took setup at global routing
-from -208.9 ps to -74.2 ps (1,029 endpoints still over, from 6,392) and buffering to -68.5 ps,
-in about 45 minutes at four threads, and the trunk route left no trunk guide below M6 beyond
-pin access (421 before, on 177 trunk nets) with no overflow.
-
-In the closure pass the placement at a target density of 0.52, routability-driven, and the global
-route above (run ``grt-4``: no overflow after one extra iteration; M2 at 50% of its reduced
-capacity, M5 at 10%, M7 at 1%) took the router's first pass from 1 hour 52 minutes and 62,667
-violations to 25 minutes and 40,236 violations (run ``route-5``), at the same 47.8 GB peak.
-
-Detailed routing runs on M2 to M7 with the reserved M7 tracks obstructed; M8 and M9 carry only
-the supply straps and pins. Up to closure pass 5 the router wrote its database after every pass,
-and a later session resumed from the newest of them. With the trunk nets held fixed that no
-longer serves, since the held nets in such a snapshot have no regular wiring, so the route stage
-now runs in one session.
-
-The last setup and hold misses are fixed on the routed database by a scripted ECO in two rounds
-(stages ``eco`` and ``eco2``), the second on the database of the first. A round extracts
-its input, splits the ``test_mode`` tree's nets whose extracted slew passes 240 ps into groups of
-at most 16 loads within 20 um, repairs slew, hold and setup by sizing, pin swaps and threshold
-flavours, and puts a buffer in front of any hold endpoint that repair leaves. Rebuffering is left
-out, because on incremental global routes it stopped the resizer. Only added and resized cells
-are legalized, and only the nets whose pins changed get new global routes. The detailed router
-then routes every signal net again from its global route, with the trunk wires held fixed, as the
-route stage does. Up to closure pass 8 it routed only the changed nets, but on the mended RTL's
-layout that left thousands of violations in its first pass and stopped twice on a pin without
-an access point (runs ``mended-eco-1`` and ``mended-eco-2``, run record "RTL mend: reset windows
-of the AHB-Lite slave and the insert slots"). A round times its changed nets on placement
-estimates, so its routed result fell short of its repaired
-slack, by 30.3 ps in the first round and 16.5 ps in the second. A third round, which repaired
-against the functional constraints with 10 ps more setup uncertainty on ``core_clk``, left the
-chain after the mended RTL's layout: with every net routed again, its result was no better than
-its input (setup -41.2 ps against -41.1 ps and TNS -4.6 ns against -2.9 ns on its constraints),
-and the threshold swap on its database ended 18 ps worse than on the second round's (runs ``mended-eco3-1``, ``vt-mended-4`` and ``vt-mended-5``). Run records "Closure
-pass 4" and "Closure pass 5" give each round's figures.
-
-The last stage on the routed database, ``eco4``, follows ``reroute`` and ``mend`` and changes no
-wire. In closure pass 6 the three rounds of that time lost 43.2, 19 and 26 ps between their
-repaired and routed figures, and the routed result stayed 11.3 ps short at SS. The stage reads
-the failing setup paths against the functional constraints with 10 ps more setup uncertainty on
-``core_clk`` (the margin constraints), on the extracted wires, and swaps their logic cells to
-the SLVT twin, whose outline and pin shapes it compares with the cell's own. Clock network and sequential cells are left alone. A cell is swapped only where
-its output keeps at least 15 ps of hold slack, and any swap on a path that then drops under 8 ps
-of hold is undone. Since the wires stay, the extracted parasitics stay valid, and the stage times
-the written database again in a fresh session and stops if its figures differ. Run record
-"Closure pass 7: threshold swap on the routed database" gives its figures.
+The threshold swap (stage ``eco4``, ``flow/eco_vt.tcl``) changes no wire. It reads the failing
+setup paths against the functional constraints with 10 ps more setup uncertainty on ``core_clk``
+(the margin constraints), on the extracted wires, and swaps their logic cells to the SLVT twin,
+whose outline and pin shapes it compares with the cell's own. Clock network and sequential cells
+are left alone. A cell is swapped only where its output keeps at least 15 ps of hold slack, and
+any swap on a path that then drops under 8 ps of hold is undone. Since the wires stay, the
+extracted parasitics stay valid, and the stage times the written database again in a fresh
+session and stops if its figures differ by more than 0.05 ps. Run record "Closure pass 7:
+threshold swap on the routed database" gives its figures.
 
 Paths whose logic cells are all SLVT already are left to a second step of the same stage, useful
-skew by threshold flavour. On the mended RTL's layout the worst paths end at the walkers' stack
-registers, behind leaf clock gates in SLVT that each clock up to 16 registers, whose outgoing paths
-have tens to hundreds of picoseconds of setup slack and whose incoming paths have 10 to 20 ps of
-hold at FF. A clock gate of the same outline and pins in LVT clocks its registers about 8 ps later
-at SS and 3 ps later at FF, and one in RVT about 21 and 8 ps later (probe ``skew-1``). So the gate
-in front of a failing endpoint takes the next slower flavour where its registers keep 30 ps of setup
-slack beyond the target on their outgoing paths, and 4 ps (to LVT) or 7 ps more (to RVT) of hold
-beyond the 8 ps floor on their incoming ones. Gates of registers on port paths are left alone, since
-the sign-off's clocks check holds those near the mean arrival. After each round a gate is put back
-where hold fell under the floor, outgoing setup under the target, or its output slew at SS over 75
-ps. The stage loads no TT view, so that cap stands in for the clock-pin limit of 60 ps at TT, which
-the sign-off's clocks check reads itself. Where a gate is refused for hold only on its registers'
-scan inputs, which the shift paths reach straight from the previous register of the chain, that
-register takes the next slower flavour instead, where the paths that leave it keep the same setup
-room and its own inputs the hold room of the step, and the gate is offered again in the next round.
+skew by threshold flavour. The clock gate in front of such an endpoint (a leaf ICG in SLVT that
+clocks up to 16 registers) has twins of the same outline and pins in slower flavours, which clock
+its registers later, by more at SS than at FF. So the gate in front of a failing endpoint takes the
+next slower flavour where its registers keep 30 ps of setup slack beyond the target on their
+outgoing paths, and 4 ps (to LVT) or 7 ps more (to RVT) of hold beyond the 8 ps floor on their
+incoming ones. Gates of registers on port paths are left alone, since the sign-off's clocks check
+holds those near the mean arrival. After each round a gate is put back where hold fell under the
+floor, outgoing setup under the target, or its output slew at SS over 75 ps. The stage loads no TT
+view, so that cap stands in for the clock-pin limit of 60 ps at TT, which the sign-off's clocks
+check reads itself. Where a gate is refused for hold only on its registers' scan inputs, which the
+shift paths reach straight from the previous register of the chain, that register takes the next
+slower flavour instead, where the paths that leave it keep the same setup room and its own inputs
+the hold room of the step, and the gate is offered again in the next round.
 
-The threshold swap leaves paths whose cells are all SLVT and whose clock gates it could not slow:
-on the mended RTL's layout every one of them runs from ``u_walker[0].u_walker.stage3_context``
-to the stack registers of the same walker, whose placement puts three crossings of about 120 to
-160 um on each path. The registers behind those gates keep 76 to 110 ps of hold at FF on their
-data inputs; what stopped the threshold step was the hold of their scan inputs, which the chain
-reaches straight from the previous register's QN. The stage ``eco5`` (``flow/eco5.sh`` with
+The gates that this step still cannot slow are held back by the hold of their registers' scan
+inputs, while the registers' data inputs keep ample hold. The stage ``eco5`` (``flow/eco5.sh`` with
 ``flow/eco_skew.tcl``) therefore clocks such a gate later by buffers (``BUFx2_ASAP7_75t_R``,
 counted at 13 ps each at SS) in front of its clock pin, as many as the worst miss behind the gate
 asks for and at most four, as long as the paths that leave its registers stay above -20 ps against
 the margin constraints. The stage does not bound the registers' clock arrivals, so it trades the
-tree's skew for setup: the skew at SS that this stage leaves is listed as a miss in the block's status.
-swap of the still failing paths follows (``repair_timing`` with only its
-threshold move, with 5 ps of margin), which also repairs those outgoing paths where they hold LVT or
-RVT cells. Nets whose far loads pass the slew limit while their driver meets it, which slew repair
-leaves alone, get a buffer for the loads above 80% of the limit, at their centre. Hold repair then
-lengthens the scan and enable paths that the later clocks made too short. Only new and resized
+tree's skew for setup, and the skew that it leaves at SS can pass the 80 ps budget. A threshold
+swap of the still failing paths follows (``repair_timing`` with only its threshold move, with 5 ps
+of margin), which also repairs those outgoing paths where they hold LVT or RVT cells. Nets whose
+far loads pass the slew limit while their driver meets it, which slew repair leaves alone, get a
+buffer for the loads above 80% of the limit, at their centre. Slew repair follows, and hold repair
+then lengthens the scan and enable paths that the later clocks made too short. Only new and resized
 cells are legalized, every other cell locked, and only the nets whose pins changed or moved lose
-their wiring. The detailed router then routes those nets in incremental sessions of
-``flow/reroute.sh``, so that every other net keeps its wire and its extracted parasitics, and the
-stage times the routed result on its own extracted wires and counts the trunk segments below M6.
+their wiring. The detailed router then routes those nets incrementally, so that every other net
+keeps its wire and its extracted parasitics. The stage times the routed result on its own extracted
+wires and counts the trunk segments below M6, and as in the mend stage a count above zero is left
+to the sign-off's rules check.

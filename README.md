@@ -149,7 +149,7 @@ also needs Rumur (Debian package `rumur`).
 | `make ci` | The test command: the model's self-tests, the four-state reset test of the slave's RTL (`check-ahb-reset-x`), `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on that database |
 | `make bench` | The testbench on the RTL through the sign-off command |
 | `make place` | Synthesis, floorplan with power grid and rules, and placement with timing repair |
-| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `trunk` (the clock trunk nets detail-routed alone, and repaired net by net), `route` (detailed routing of the rest, with the trunk wires held fixed), `eco` (the `test_mode` tree split, slew, hold and setup repair on the routed database, then every signal net but the held trunk routed again), `eco2` (a second such round on the ECO's own database), `reroute` (the detailed router once more with no net held, to repair what it could not see beside held trunk wires, in new sessions after a stop on pins without an access point), `mend` (trunk nets that the reroute laid below M6 put back as before it, and the nets beside them routed again), `eco4` (cells on the failing setup paths swapped to their SLVT twin, then the clock gates in front of failing endpoints slowed to an LVT or RVT twin where their registers' other paths allow, with no wire changed), `eco5` (skew buffers in front of the clock gates of failing endpoints, a threshold swap, far loads split off slow nets and hold repair, then the changed nets routed in incremental sessions), `final` (fill and final views) and `gds` |
+| `make gds` | The stages after placement: `scan` (stitching), `cts` (leaf-level clock gates, scan order by leaf driver, tree, hold and setup repair), `grt` (global routing), `trunk` (the clock trunk nets detail-routed alone, and repaired net by net), `route` (detailed routing of the rest, with the trunk wires held fixed), `eco` (the `test_mode` tree split, slew, hold and setup repair on the routed database, then every signal net but the held trunk routed again), `eco2` (a second such round on the ECO's own database), `reroute` (the detailed router once more with no net held, to repair what it could not see beside held trunk wires, routing every signal net but the trunk nets from its global route in one session), `mend` (trunk nets that the reroute laid below M6 put back as before it, and the nets beside them routed again), `eco4` (cells on the failing setup paths swapped to their SLVT twin, then the clock gates in front of failing endpoints slowed to an LVT or RVT twin where their registers' other paths allow, with no wire changed), `eco5` (skew buffers in front of the clock gates of failing endpoints, a threshold swap, far loads split off slow nets and hold repair, then the changed nets routed in incremental sessions), `final` (fill and final views) and `gds` |
 | `make views` | The hand-off views of the final database: netlists, LEF abstract with its reserved-track check, Liberty models at SS, TT and FF, SPEF and the mode SDCs (also run by `make signoff`) |
 | `make signoff` | `signoff run signoff/oce.toml` on the final database and GDS (both modes, every corner), then the project's own checks: `checks`, `rules-report`, `scan-shift` on the final netlist, `clock-tree` and `views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks-selftest`, `make scan-shift-selftest`, `make clock-tree-selftest` | Each own check on an input made bad on purpose, which it must fail |
