@@ -4,9 +4,9 @@ source flow/platform.tcl
 set out_dir $build_dir/cts
 file mkdir $out_dir
 
-# Clock cells are SLVT: on the tree database of run cts-3, with placement estimates at the slow
-# corner, LVT clock cells gave 493.5 ps of insertion, and SLVT ones with stronger tree buffers
-# and 50 um leaf clusters 374.0 ps with 61.4 ps of skew (trials t0 to t7 of closure pass 3).
+# Clock cells are SLVT: with placement estimates at the slow corner, LVT clock cells give about
+# 490 ps of insertion, and SLVT ones with stronger tree buffers and 50 um leaf clusters about
+# 375 ps with some 60 ps of skew.
 set clock_vt SL
 
 read_kit {slow fast}
@@ -51,7 +51,7 @@ puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 # Leaf drivers
 # Every flop takes its clock from a leaf driver beside it: a copy of its clock gate where the
 # flop is gated, a buffer where it is not. The tree builder then works only above the leaf
-# drivers, so gated and free flops sit at the same depth and the gates no longer carry subtrees.
+# drivers, so gated and free flops sit at the same depth and no gate carries a subtree.
 set dbu [$block getDbUnitsPerMicron]
 set leaf_size 16
 set leaf_span [expr {24 * $dbu}]
@@ -334,9 +334,8 @@ write_db $out_dir/4_tree_raw.odb
 # SRAM clock pins on the register tree
 # Each pin gets a buffer of its own beside it, driven from the tree one level above the nearest
 # leaf driver (buffer or clock gate) below the pin's own clock source. Driven at the leaf
-# drivers' level, the SRAMs were the latest sinks of the tree (465 to 494 ps at the slow corner
-# against 379 to 426 ps one level up, in a trial on the database of run cts-3), because the
-# buffer sits up to 50 um from its leaf net at the macro pin.
+# drivers' level, the SRAMs would be the latest sinks of the tree, about 80 ps later at the slow
+# corner than one level up, because the buffer sits up to 50 um from its leaf net at the macro pin.
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
@@ -482,9 +481,8 @@ puts [format "cts: before repair, setup %.1f ps, hold %.1f ps" \
 write_db $out_dir/4_tree.odb
 
 # The reset pins keep their hold checks for repair: in shift they are timed for hold from the
-# tester's edge, and the synchronizers' first flops, reached without a buffer, missed it (-66.3 ps
-# at the slow corner on two endpoints in run closure2-checks) while the functional constraints
-# leave their hold false.
+# tester's edge, which the synchronizers' first flops, reached without a buffer, miss by some
+# 65 ps at the slow corner, while the functional constraints leave their hold false.
 foreach port {core_rst_n fabric_rst_n} {
   unset_path_exceptions -hold -from [get_ports $port]
 }

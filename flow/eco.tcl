@@ -85,9 +85,8 @@ if {[llength [get_clocks -quiet core_clk]] && [llength [get_clocks -quiet fabric
   step "no core_clk and fabric_clk pair, no crossing hold checks restored"
 }
 # The reset pins keep their hold checks as well: in shift they are timed for hold from the
-# tester's edge, and the synchronizers' first flops, reached without a buffer, missed it (-66.3 ps
-# at the slow corner on two endpoints in run closure2-checks) while the functional constraints
-# leave their hold false.
+# tester's edge, which the synchronizers' first flops, reached without a buffer, miss by some
+# 65 ps at the slow corner, while the functional constraints leave their hold false.
 foreach port {core_rst_n fabric_rst_n} {
   if {[llength [get_ports -quiet $port]]} {
     unset_path_exceptions -hold -from [get_ports $port]
@@ -175,8 +174,8 @@ foreach inst [$block getInsts] {
 # Repair
 # Routed nets keep their extracted parasitics, and the nets that repair changes are estimated
 # from their placement. Estimated from their global routes instead, setup repair on the full
-# design stopped with RSZ-0074 (a net whose incremental global route reached fewer pins than it
-# had) right after hold repair.
+# design stops with RSZ-0074 (a net whose incremental global route reaches fewer pins than the
+# net has) right after hold repair.
 estimate_parasitics -placement
 read_extracted $out_dir/${in_tag}.spef
 global_route -start_incremental
@@ -197,7 +196,7 @@ step "hold repair done"
 # own net structures, so removing a buffer stops it (GRT-0013, a net not present in FastRouteCore
 # when merging). Setup repair runs without buffer removal for that reason.
 # Rebuffering and gate cloning build their trees from the incremental global routes, and on the
-# full design they stopped there too (RSZ-0074 after RSZ-0075), so setup repair sizes and swaps
+# full design they stop there too (RSZ-0075, then RSZ-0074), so setup repair sizes and swaps
 # cells and threshold flavours only.
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_buffering \
   -skip_gate_cloning
@@ -244,8 +243,8 @@ dict for {name terms} $pins_after {
   incr rerouted
 }
 # Block pins off their layer's tracks
-# The router reaches such a pin by an access point of its own (DRT-0422), and in an ECO it read
-# the stored wire of the core_clk pin as open (DRT-0206 in run eco-5). Those nets are routed anew.
+# The router reaches such a pin by an access point of its own (DRT-0422), and in an ECO it reads
+# the stored wire at such a pin as open (DRT-0206). Those nets are routed anew.
 # A trunk net is held fixed below and the router does not read its wire, so it keeps its wire.
 set trunk_names [lmap net [trunk_nets] {$net getName}]
 foreach bterm [$block getBTerms] {
@@ -273,21 +272,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# On the full design the incremental routes of the changed nets ended with congestion
-# (GRT-0116), which stopped the stage before the detailed router could take them, so some
-# congestion is allowed here and left to the detailed router and its violation count.
+# On the full design the incremental routes of the changed nets end with congestion (GRT-0116),
+# which would stop the stage before the detailed router takes them, so some congestion is allowed
+# here and left to the detailed router and its violation count.
 global_route -end_incremental -allow_congestion -congestion_report_file $out_dir/${out_tag}_congestion.rpt
 step "$rerouted nets to route again, global routes updated"
 
 # Detailed routing
-# Incremental detailed routing on this routed database failed. Its first pass left thousands of
-# violations around the changed nets (1,328 halfway through), and it stopped twice on a pin
-# without an access point (DRT-1231, on nets that repair had not touched). A second routing
-# attempt in the same session kept the first one's memory, and the third outgrew the machine
-# (runs mended-eco-1 and mended-eco-2). The session therefore routes every signal net again from
-# its global route, as the route stage does: the changed nets have new global routes from the
-# incremental global route above, the others keep theirs, and only the held clock trunk keeps its
-# wires. The route stage routed this way in 1 h 13 min with one violation left.
+# Incremental detailed routing on the routed database leaves thousands of violations around the
+# changed nets and stops on pins without an access point (DRT-1231), also on nets that repair did
+# not touch, and a second attempt in the same session keeps the first one's memory. So every
+# signal net is routed again from its global route, as in the route stage: the changed nets have
+# new global routes from the incremental global route above, the others keep theirs, and only the
+# held clock trunk keeps its wires.
 set end_iter 0
 if {[info exists ::env(OCE_ECO_ROUTE_END_ITER)]} {
   set end_iter $::env(OCE_ECO_ROUTE_END_ITER)

@@ -42,14 +42,13 @@ proc load_groups {entries max_loads max_span} {
 
 # test_mode tree
 # test_mode is a constant in both modes' constraints, so no repair looks at its net, and the tree
-# stage buffered it on wires estimated from the placement. On the final database of closure
-# pass 3 its nets of 40 to 100 clock gate test inputs spread over 40 to 90 um read up to 2.5
-# times the estimated slew once extracted (net24566: 136 ps estimated, 347 ps extracted, 85
-# loads), while its nets of up to 20 loads stayed under 135 ps. Each net of the tree with more
-# than max_loads loads, or loads spread wider than max_span um, whose slowest load reads over
-# slew_ps on the wires as they are now, gets a buffer per group of loads, placed at the group's
-# centre. The port is freed from case analysis for the reading and held at 0 again afterwards.
-# Returns the number of buffers inserted.
+# stage buffers it on wires estimated from the placement. Once extracted, its nets of 40 to 100
+# clock gate test inputs spread over 40 to 90 um read up to 2.5 times the estimated slew, while
+# its nets of up to 20 loads stay under 135 ps. Each net of the tree with more than max_loads
+# loads, or loads spread wider than max_span um, whose slowest load reads over slew_ps on the
+# wires as they are now, gets a buffer per group of loads, placed at the group's centre. The port
+# is freed from case analysis for the reading and held at 0 again afterwards. Returns the number
+# of buffers inserted.
 proc split_test_tree {port buffer_cell max_loads max_span slew_ps} {
   unset_case_analysis [get_ports $port]
   set slow {}

@@ -1,16 +1,16 @@
 # Skew and repair ECO on the threshold swap's database (stage eco5, placement part)
 #
 # The threshold swap (stage eco4) leaves setup paths whose cells are all SLVT, and clock gates in
-# front of their endpoints that it could not slow, because a slower flavour took too much hold
-# from their registers' scan inputs (SI), which the chain reaches straight from the previous
-# register's QN. Those registers' data inputs (D) keep 76 to 110 ps of hold at FF, and the paths
-# that leave them 26 to 550 ps of setup (probe on run mended-eco4-1's database). This stage
-# therefore clocks such a gate later by buffers in front of its clock pin, and lets hold repair
-# lengthen the scan paths that then miss hold. It also repairs the data slew that the reroute and
-# the mend stage left over the limit. Each change is legalized with every other cell locked, and
-# only the nets whose pins changed or moved lose their wiring: flow/eco5.sh then routes them in
-# incremental sessions (flow/reroute.sh), so that every other net keeps its routed wire and its
-# extracted parasitics, and the timing read here on them stays true after routing.
+# front of their endpoints that it cannot slow, because a slower flavour takes too much hold from
+# their registers' scan inputs (SI), which the chain reaches straight from the previous register's
+# QN. Those registers' data inputs (D) keep about 75 to 110 ps of hold at FF, and the paths that
+# leave them 25 to 550 ps of setup. This stage therefore clocks such a gate later by buffers in
+# front of its clock pin, and lets hold repair lengthen the scan paths that then miss hold. It also
+# repairs the data slew that the reroute and the mend stage leave over the limit. Each change is
+# legalized with every other cell locked, and only the nets whose pins changed or moved lose their
+# wiring: flow/eco5.sh then routes them in incremental sessions (flow/reroute.sh), so that every
+# other net keeps its routed wire and its extracted parasitics, and the timing read here on them
+# stays true after routing.
 #
 # Environment: OCE_SKEW_IN (routed database), OCE_SKEW_OUT (database with the changed nets'
 # global routes and no wiring), OCE_SKEW_DIR (reports), OCE_SKEW_STOP=repair (a trial: stop
@@ -48,8 +48,8 @@ step "$in_db to $out_db"
 # Setup target against the margin constraints (10 ps more setup uncertainty on core_clk than the
 # functional ones); setup slack to which the paths leaving a gate's registers may fall, since the
 # threshold swap that follows the skew rounds repairs such paths where they still hold LVT or RVT
-# cells (the worst outgoing path of the worst limited gate had eight RVT cells); delay of one skew
-# buffer at SS, for the count of buffers that a gate takes in a round; rounds
+# cells; delay of one skew buffer at SS, for the count of buffers that a gate takes in a round;
+# rounds
 set setup_target 0.0
 set out_room -20.0
 set skew_cell BUFx2_ASAP7_75t_R
@@ -280,9 +280,8 @@ sta::delays_invalid
 show "after the threshold swap" [figures]
 
 # Nets whose far loads see more slew than the limit although their driver meets it, which slew
-# repair leaves alone (net6907 of the threshold swap's database: a BUFx10 with 53 loads, 327.6 ps
-# at its farthest). The loads over a share of the limit get a buffer of their own, placed at their
-# centre.
+# repair leaves alone (a BUFx10 with some 50 loads, for one). The loads over a share of the limit
+# get a buffer of their own, placed at their centre.
 set split_share 0.8
 set split_cell BUFx6f_ASAP7_75t_SL
 set split_count 0

@@ -1,12 +1,11 @@
 # Threshold swap ECO on the routed database (stage eco4)
 #
-# Each round of repair and routing (stages eco and eco2, and a third round that has since left
-# the chain) lost between 19 and 43 ps of setup from its repaired figure to its routed one, since
-# repair times the nets that it changes on placement estimates and the router then lays them
-# otherwise. This stage changes no wire: it swaps cells on the failing setup paths to their SLVT
-# twin, whose pins and outline are those of the cell it replaces, so the routed wires and their
-# extracted parasitics stay valid and the timing read here is the timing of the database that it
-# writes.
+# A round of repair and routing (stages eco and eco2) loses some 20 to 40 ps of setup from its
+# repaired figure to its routed one, since repair times the nets that it changes on placement
+# estimates and the router then lays them otherwise. This stage changes no wire: it swaps cells on
+# the failing setup paths to their SLVT twin, whose pins and outline are those of the cell it
+# replaces, so the routed wires and their extracted parasitics stay valid and the timing read here
+# is the timing of the database that it writes.
 #
 # A cell is swapped only where hold allows it: its output's hold slack must stay above the guard,
 # and after each round every hold miss that the swaps made is undone cell by cell.
@@ -53,9 +52,9 @@ puts $script "write_spef $out_dir/${in_tag}.spef"
 close $script
 exec openroad -no_init -exit $extract_script >@ stdout 2>@ stderr
 
-# Timing of a database: the constraints of the last ECO round (the margin file), with the shift
-# enable free and the crossings' and resets' hold checks restored, so that hold is judged as widely
-# as there, on the extracted wires. The same text times the written database in a fresh session.
+# Timing of a database: the margin constraints, with the shift enable free and the crossings' and
+# resets' hold checks restored, so that hold is judged as widely as in the ECO rounds, on the
+# extracted wires. The same text times the written database in a fresh session.
 set timing_script {
   read_kit {slow fast}
   read_db $db_file
@@ -212,9 +211,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
       }
     }
   }
-  # Hold is read for every candidate before any swap: in a trial of this stage that read each
-  # cell's hold between swaps, the timer's figures went stale (setup WNS -1408.9 ps after one
-  # round), while swaps made in a batch and read afterwards agreed with a fresh session.
+  # Hold is read for every candidate before any swap: reading each cell's hold between swaps
+  # leaves the timer's figures stale, while swaps made in a batch and read afterwards agree with a
+  # fresh session.
   set chosen {}
   dict for {name entry} $candidates {
     lassign $entry inst other
@@ -266,16 +265,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # ICG cells in SLVT, each clocking up to 16 registers) have tens to hundreds of ps of setup slack on
 # the paths that leave those registers, and 10 to 20 ps of hold at FF on the paths that reach them.
 # A gate swapped to its LVT twin clocks its registers about 8 ps later at SS and 3 ps later at FF,
-# and to its RVT twin about 21 and 8 ps later (probe skew-1 on the first ECO round's database). So a
-# gate of a failing endpoint takes the next slower flavour (SL to L, L to R) where every register
-# behind it keeps 30 ps of setup slack beyond the target on the paths it starts, and enough hold
-# beyond the floor on the paths it ends for the step: 4 ps to LVT, 7 ps more from LVT to RVT (the
-# probe's losses were up to 3.5 and 6.5 ps). The gates of registers on port paths are left alone,
-# since the clocks check holds those near the mean arrival. After each round's swaps the gates are
-# read again, and a gate is put back where hold at its registers fell under the floor, the setup
-# slack of their outgoing paths under the target, or its output slew at SS over the cap. The session
-# loads no TT view, so that cap stands in for the clock-pin limit of 60 ps at TT, which the
-# sign-off's clocks check reads itself.
+# and to its RVT twin about 21 and 8 ps later. So a gate of a failing endpoint takes the next slower
+# flavour (SL to L, L to R) where every register behind it keeps 30 ps of setup slack beyond the
+# target on the paths it starts, and enough hold beyond the floor on the paths it ends for the step:
+# 4 ps to LVT, 7 ps more from LVT to RVT (the steps cost up to 3.5 and 6.5 ps of hold). The gates of
+# registers on port paths are left alone, since the clocks check holds those near the mean arrival.
+# After each round's swaps the gates are read again, and a gate is put back where hold at its
+# registers fell under the floor, the setup slack of their outgoing paths under the target, or its
+# output slew at SS over the cap. The session loads no TT view, so that cap stands in for the
+# clock-pin limit of 60 ps at TT, which the sign-off's clocks check reads itself.
 set gate_rounds 6
 set gate_setup_room 30.0
 set gate_hold_room {L 4.0 R 7.0}
@@ -340,12 +338,11 @@ proc gate_figures {gate} {
 }
 
 # Registers on port paths, found by walking the netlist from the ports through combinational cells
-# to the first registers, not by path searches: in a trial of this stage, searches with -from and
-# -to left the timer's figures wrong (setup WNS -1109.6 ps and TNS -9.6 us on 134 endpoints whose
-# worst was -22.4 ps, run vt-mended-2). scan_en and test_mode are held by case analysis in the
-# functional mode, and the reset pins reach only their synchronizers there, so the walk leaves
-# those four ports out; through the test-mode mux the reset pins would reach every register with
-# a synchronous reset.
+# to the first registers, not by path searches: searches with -from and -to leave the timer's later
+# figures wrong, by over a nanosecond of setup WNS. scan_en and test_mode are held by case analysis
+# in the functional mode, and the reset pins reach only their synchronizers there, so the walk
+# leaves those four ports out; through the test-mode mux the reset pins would reach every register
+# with a synchronous reset.
 proc is_register {cell} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin is_register_clock]} {
@@ -454,12 +451,12 @@ proc gate_candidates {paths} {
 }
 
 # Scan predecessors
-# The hold that stops a gate can be on its registers' scan inputs (SI), which the shift paths
-# reach straight from the QN of the chain's previous register, with no cell between (at the worst
-# endpoint left by trial vt-mended-3, 16.9 ps on SI against 110.8 ps on D). Such a
-# predecessor register takes the next slower flavour too, which gives its QN more delay at FF,
-# where the paths that leave it keep the same setup room as a gate's registers and its own inputs
-# the hold room of the step. The gate is then offered again in the next round.
+# The hold that stops a gate can be on its registers' scan inputs (SI), which the shift paths reach
+# straight from the QN of the chain's previous register, with no cell between, while their data
+# inputs (D) keep ample hold. Such a predecessor register takes the next slower flavour too, which
+# gives its QN more delay at FF, where the paths that leave it keep the same setup room as a gate's
+# registers and its own inputs the hold room of the step. The gate is then offered again in the next
+# round.
 proc scan_predecessors {gate room} {
   global hold_floor
   set found {}
@@ -603,8 +600,8 @@ write_db $out_db
 step "wrote $out_db"
 
 # The written database is timed again in a fresh session, and its figures must be those read here,
-# within 0.05 ps. At 0.5 ps the comparison passed a fresh session timed on the parasitics of the
-# ECO round before (setup WNS 0.1 against 0.2 ps, hold 9.3 against 9.1 ps).
+# within 0.05 ps: at 0.5 ps the comparison passes a fresh session timed on the parasitics of the
+# ECO round before.
 set check_script $out_dir/${out_tag}_timing.tcl
 set script [open $check_script w]
 puts $script "source flow/platform.tcl"

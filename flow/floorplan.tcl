@@ -7,8 +7,8 @@ link_design $design
 read_sdc flow/oce_func.sdc
 
 # Outline
-# The outline was frozen at RTL freeze (the 3:2 rectangle that held the frozen netlist at 52%),
-# so later netlists are placed in the same die. The core height is a whole number of 2.16 um
+# The outline is the one frozen at RTL freeze, a 3:2 rectangle that held that netlist at 52%, so
+# later netlists are placed in the same die. The core height is a whole number of 2.16 um
 # steps, so that the macro row's top edge falls on both the row grid and the M4 track grid of the
 # macro pins.
 set die_width 317.52
@@ -75,8 +75,8 @@ set row_top [expr {$margin + $core_height}]
 set row_bottom [expr {$row_top - 2 * $node_height}]
 set node_top [expr {$row_bottom + $node_height}]
 # The lower node macro of each stack sits 12 M4 tracks below the upper one, because the upper
-# one's lowest pin lies at its bottom edge and its access wire broke M4 spacing to an abutting
-# macro (two router violations that 26 passes left in run route-5).
+# one's lowest pin lies at its bottom edge and its access wire breaks M4 spacing to an abutting
+# macro, which the router does not repair.
 set node_bottom [expr {$row_bottom - 0.576}]
 
 # The channels share the width left by the macros in the plan's 22 : 50 : 22 proportion.
@@ -141,9 +141,9 @@ set test_high [expr {0.70 * $die_width}]
 set_io_pin_constraint -region bottom:$test_low-$test_high \
   -pin_names [get_ports {scan_en test_mode scan_in[*] scan_out[*]}]
 # The pin's centre sits half its length inside the die, so that its whole shape is inside, and on
-# the M5 track nearest 3 um (offset 0.012 um, pitch 0.048 um). Off the tracks at x = 3.0 um the
-# router reached it by an access point of its own (DRT-0422) and an ECO read its stored wire as
-# open (DRT-0206 in run eco-5).
+# the M5 track nearest 3 um (offset 0.012 um, pitch 0.048 um). Off the tracks, at x = 3.0 um, the
+# router reaches it by an access point of its own (DRT-0422) and an ECO reads its stored wire as
+# open (DRT-0206).
 place_pin -pin_name core_clk -layer M5 -location [list 2.988 0.25] -pin_size {0.024 0.5}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
   -exclude top:0-$die_width

@@ -43,10 +43,10 @@ set rules_step setup
 source flow/rules.tcl
 
 # Layer adjustment
-# Pin access takes much of M2 and M3 before any net is routed: with 30% and 20% kept free there the
-# detailed router's first pass still left 62% of its violations on M2 (end-of-line keep-out,
-# shorts, spacing) while M5 carried 3% of its capacity. Half of M2 and a third of M3 are kept
-# free, which moves the long runs up to M4 and M5.
+# Pin access takes much of M2 and M3 before any net is routed: with 30% and 20% kept free there,
+# most of the detailed router's violations fall on M2 (end-of-line keep-out, shorts, spacing)
+# while M5 stays nearly empty. Half of M2 and a third of M3 are kept free, which moves the long
+# runs up to M4 and M5.
 set_global_routing_layer_adjustment M2-M7 0.10
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
@@ -55,21 +55,20 @@ estimate_parasitics -global_routing
 report_worst "global route"
 
 # Slew and load repair
-# Placement repairs slew on wires estimated from the placement, and the routed wires are longer:
-# on the final database of closure pass 2 1,723 pins were over the 320 ps slew limit at the slow
-# corner, the worst the 70 loads of one placement buffer. Repair on the global routes, with a
-# margin for the step to extracted wires, comes before setup repair so that the new buffers are
-# timed there.
+# Placement repairs slew on wires estimated from the placement, and the routed wires are longer,
+# so over a thousand pins go over the 320 ps slew limit at the slow corner, the worst behind
+# placement buffers with some 70 loads. Repair on the global routes, with a margin for the step
+# to extracted wires, comes before setup repair so that the new buffers are timed there.
 repair_design -slew_margin 20 -cap_margin 20
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/5_global_electrical.txt
 report_worst "slew repair"
 
 # Setup repair
-# At global routing the worst paths lost about 100 ps against the tree stage's estimate, and an
-# ECO on the routed database then changed 8,696 nets for the router. Repair here touches no
-# routed wire. Sizing, pin swaps and threshold swaps come first; buffering and gate cloning then
-# run alone, since on incremental global routes they stopped the resizer in the ECO runs
-# (RSZ-0074), and a stop there keeps the sized netlist.
+# At global routing the worst paths lose about 100 ps against the tree stage's estimate. Repair
+# here touches no routed wire, where an ECO on the routed database changes thousands of nets for
+# the router. Sizing, pin swaps and threshold swaps come first; buffering and gate cloning then
+# run alone, since on incremental global routes they can stop the resizer (RSZ-0074), and a stop
+# there keeps the sized netlist.
 repair_timing -setup -setup_margin 0 -repair_tns 100 \
   -skip_buffer_removal -skip_buffering -skip_gate_cloning
 report_worst "sizing"
@@ -99,9 +98,8 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 
 # Trunks on M6 and M7
 # The router gives the clock range only to clock nets without a register clock pin, and a clock
-# gate's clock pin is one, so the nets into the leaf clock gates took the signal range (421 guides
-# below M6 longer than one routing tile on 177 trunk nets, in a trial on the database of run
-# cts-2). The trunk nets are routed again on their own with M2 to M5 closed, which leaves them
+# gate's clock pin is one, so the nets into the leaf clock gates take the signal range and run
+# below M6. The trunk nets are routed again on their own with M2 to M5 closed, which leaves them
 # only the pin access stacks below M6, and every other net keeps its guides.
 set trunks [trunk_nets]
 set before [trunk_guides_off_layer $trunks]

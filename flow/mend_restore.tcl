@@ -1,16 +1,15 @@
 # Trunk mend, first session: put back the wiring that named trunk nets had before the reroute
 #
-# The reroute stage runs the detailed router with every net regular. Where a trunk net met a
-# violation, the router tore up and re-laid part of it, and on closure pass 7's database it laid
-# 14 trunk segments below M6 on 7 nets (rules report, run reroute-1). The last ECO round's
-# database, the reroute's input, has those nets on M6 and M7. This session copies each named
-# net's wiring from that database into the reroute's result, then runs the router's own check in
-# a window round each copied net. Every other net that the check names beside a copied net loses
-# its wiring, so that the router (flow/reroute.tcl) routes it again around the copied trunk. A
-# trunk net named beside a copied net whose wiring differs between the two databases is written
-# to the folder's more.txt, and the session ends without a database, so that the stage runs it
-# again with that net added. A trunk net that does not differ loses its wiring like a signal net,
-# and the rules report after the router shows where it was laid.
+# The reroute stage runs the detailed router with every net regular. Where a trunk net meets a
+# violation, the router tears up and re-lays part of it, and it may lay trunk segments below M6
+# there. The last ECO round's database, the reroute's input, has those nets on M6 and M7. This
+# session copies each named net's wiring from that database into the reroute's result, then runs the
+# router's own check in a window round each copied net. Every other net that the check names beside
+# a copied net loses its wiring, so that the router (flow/reroute.tcl) routes it again around the
+# copied trunk. A trunk net named beside a copied net whose wiring differs between the two databases
+# is written to the folder's more.txt, and the session ends without a database, so that the stage
+# runs it again with that net added. A trunk net that does not differ loses its wiring like a signal
+# net, and the rules report after the router shows where it was laid.
 #
 # OCE_MEND_IN      the reroute stage's database
 # OCE_MEND_FROM    the database to copy wiring from (the reroute stage's input)
@@ -196,9 +195,8 @@ if {![llength $pending]} {
 
 # Every named net is copied before the first check: the router's check builds its view of the
 # design once per session, at its first call, and later calls in the session read that view. With
-# a check after each copy, the check of closure pass 8's first run saw only the first copy, named
-# no net beside the other six, and the sign-off command's lvs then found a short from a signal net
-# to a copied trunk net (run whole-9).
+# a check after each copy, the check sees only the first copy and names no net beside the later
+# ones, which leaves shorts between signal nets and copied trunk nets.
 foreach name $pending {
   copy_wiring $name
 }

@@ -85,8 +85,9 @@ buffer_ports -inputs -outputs
 
 # Global placement
 # The cells fill about 45% of the core left free by the macros and halos, so a target density of
-# 0.52 spreads them over the whole band, the south strip and the corners included, where 0.60 packed
-# them and left 62,667 router violations after its first pass, 62% of them on M2 at pin access.
+# 0.52 spreads them over the whole band, the south strip and the corners included. At 0.60 they
+# pack so tightly that the router's first pass leaves tens of thousands of violations, most of
+# them on M2 at pin access.
 # Routability-driven passes inflate the cells of congested bins on top of that.
 # The CI stops after global placement and skips the timing-driven passes, whose rebuffering
 # takes over an hour at 140,000 cells; it judges constraints and legality, not slack.

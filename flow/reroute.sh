@@ -5,12 +5,11 @@
 #   flow/reroute.sh IN OUT DIR MODE
 #
 # MODE full: one session that routes every signal net but the clock trunk nets from its global
-# route, as the ECO rounds do. On the mended RTL's layout, incremental sessions on the second ECO
-# round's database stopped three times (runs mended-reroute-2 and mended-reroute-3), so the
-# reroute stage routes so.
+# route, as the ECO rounds do. Incremental sessions on the second ECO round's database stop
+# again and again on pins without an access point, so the reroute stage routes this way.
 #
 # MODE incremental: the router keeps the wires of nets without a violation. It can stop in any
-# pass on a pin without an access point (DRT-1231), on nets that nothing had changed. A router
+# pass on a pin without an access point (DRT-1231), on nets that nothing has changed. A router
 # session that stopped keeps its memory, so each attempt is a session of its own, from IN again.
 # The nets on the pins listed in flow/reroute_pins.txt, which the router has named so on this
 # layout, lose their wiring in the first session and are routed from their global routes; after

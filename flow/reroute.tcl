@@ -1,18 +1,15 @@
 # Routing clean-up with nothing held (stage reroute, and the mend stage's routing)
 #
 # The route stage and the ECO rounds hold the clock trunk nets fixed as special wires while the
-# detailed router runs (flow/trunk_hold.tcl). The router's own check does not judge a held
-# net's shapes against the wires that it lays beside them: on the final database of closure pass
-# 7 the sign-off command's layout check found 25 M3 corner-spacing, 64 M4 and 10 M5 spacing
-# markers on the 141 windows it drew, and one short between a signal net and a trunk net, while
-# every stage had reported zero router violations. With the trunk nets regular again, the
-# router's check of one 20 by 20 um window of that database found 49 of its own, 25 of them
-# between a trunk net and a signal net. This stage therefore runs the detailed router once more
-# on the last ECO round's database with every net regular, so that it sees those violations and
-# repairs them. Nets without a violation keep their wires.
+# detailed router runs (flow/trunk_hold.tcl). The router's own check does not judge a held net's
+# shapes against the wires that it lays beside them, so spacing violations and shorts between trunk
+# and signal nets pass every stage with zero router violations and show only in the sign-off layout
+# check. This stage therefore runs the detailed router once more on the last ECO round's database
+# with every net regular, so that it sees those violations and repairs them. Nets without a
+# violation keep their wires.
 #
 # On a routed database the router can stop in its first pass on a pin without an access point
-# (DRT-1231), on a net that nothing had changed. flow/reroute.sh then starts a new session that
+# (DRT-1231), on a net that nothing has changed. flow/reroute.sh then starts a new session that
 # first removes the wiring of the nets on the named pins (OCE_REROUTE_CLEAR, a file of
 # instance/pin names), so that the router routes them from their global routes. With
 # OCE_REROUTE_FULL=1 the session removes the wiring of every signal net but the clock trunk nets

@@ -1,17 +1,16 @@
 # Detailed routing, with the clock trunk nets' wires held fixed
-# The trunk stage (flow/trunk.sh) has routed the trunk nets. On such a database the router
-# without holding ripped up and routed six trunk nets again where they met other nets, some of
-# them below M6 (run route-trunk-1). Here the trunk nets are held fixed as special wires for the
-# session (flow/trunk_hold.tcl), so the router routes round them and cannot move them, and they
-# are made regular nets again before the database is written.
+# The trunk stage (flow/trunk.sh) has routed the trunk nets. On such a database the router without
+# holding rips up and routes trunk nets again where they meet other nets, some of them below M6.
+# Here the trunk nets are held fixed as special wires for the session (flow/trunk_hold.tcl), so the
+# router routes round them and cannot move them, and they are made regular nets again before the
+# database is written.
 #
-# The session routes in one go. The router's per-pass snapshots can't be taken up again here,
-# since the held trunk nets in them have no regular wiring; the whole route of the trial took
-# 1 h 31 min (run route-trunk-1).
+# The session routes in one go, in about an hour and a half. The router's per-pass snapshots
+# can't be taken up again here, since the held trunk nets in them have no regular wiring.
 source flow/platform.tcl
 
-# At twelve threads, with the timing libraries loaded, the router held 44 GB halfway through its
-# first pass and was still growing; with two malloc arenas it ran at 40% of its speed. This
+# At twelve threads, with the timing libraries loaded, the router holds 44 GB halfway through its
+# first pass and is still growing; with two malloc arenas it runs at 40% of its speed. This
 # session reads no Liberty, takes eight threads and as many arenas (set by the Makefile), to
 # stay within the machine's 48 GB.
 set_thread_count 8

@@ -21,7 +21,7 @@ hierarchy -check -top $design
 # Register arrays
 # Every array becomes registers here, word by word under its RTL name, because the generic
 # synthesis below would merge ports of some arrays into wider words and name each flop after
-# the widened word, so that flops carried another RTL bit's name.
+# the widened word, so that flops would carry another RTL bit's name.
 yosys proc
 opt_clean
 memory_collect

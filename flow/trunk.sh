@@ -1,8 +1,8 @@
 #!/bin/bash
 # Clock trunk routing stage, between global and detailed routing
-# The detailed router takes a trunk's global route as a preference, not a bound, and where a
-# short run on M3 to M5 is cheaper than the via stack to M6 it lays trunk wire there. So the 184
-# trunk nets are detail-routed here, alone, before every other net (flow/trunk_route.tcl):
+# The detailed router takes a trunk's global route as a preference, not a bound, and where a short
+# run on M3 to M5 is cheaper than the via stack to M6 it lays trunk wire there. So the trunk nets
+# are detail-routed here, alone, before every other net (flow/trunk_route.tcl):
 #
 # 1. One session routes every trunk net with M2 to M5 blocked outside a window round each trunk
 #    cell, and walls between overlapping windows.

@@ -1,11 +1,11 @@
 # Nets held back from the detailed router, and routed nets held fixed
 # The router routes no special net and reads a special net's special wires as fixed shapes of
 # that net. So a net is held back by marking it special, and a routed net is held fixed by
-# copying its wiring into special wires as well. The router removed a held net's regular wiring
-# when it wrote its result, so that wiring is detached from the net for the session and attached
+# copying its wiring into special wires as well. The router removes a held net's regular wiring
+# when it writes its result, so that wiring is detached from the net for the session and attached
 # again afterwards. The router stops on a special net's global routes ("Guide is not connected to
 # design", DRT-0218), so they are set aside and put back. With a held net's pins still holding
-# access points from an earlier router session, the router's pin access stopped with a
+# access points from an earlier router session, the router's pin access stops with a
 # segmentation fault while writing its own (in dbITerm::setAccessPoint), so those are cleared;
 # the router gives the pins of regular nets new ones. hold_net returns a record that release_net
 # takes.

@@ -40,13 +40,13 @@ source flow/trunk_hold.tcl
 set repair [info exists ::env(OCE_TRUNK_NETS)]
 
 # Windows and walls
-# A window is a trunk cell's box plus 0.9 um, inside the rules report's 1 um pin-access box. In a
-# trial with windows alone (run trunk-1) the router converged, but 74 trunk wires ran from one
-# cell's window into a neighbour's where the two windows overlap, and such a wire is within 1 um
-# of neither box. Smaller windows of 0.35 um (run trunk-2) left 92 violations on M5 beside the
-# blockage edges and the supply straps after five passes. So the windows stay at 0.9 um, and
-# where two windows overlap a wall is blocked across the overlap, midway between the two boxes.
-# Boxes less than 0.3 um apart get no wall, as a wall and its spacing do not fit between them.
+# A window is a trunk cell's box plus 0.9 um, inside the rules report's 1 um pin-access box. With
+# windows alone, trunk wires run from one cell's window into a neighbour's where the two windows
+# overlap, and such a wire is within 1 um of neither box. Smaller windows, of 0.35 um, leave
+# violations on M5 beside the blockage edges and the supply straps that the router does not clear.
+# So the windows stay at 0.9 um, and where two windows overlap a wall is blocked across the overlap,
+# midway between the two boxes. Boxes less than 0.3 um apart get no wall, as a wall and its spacing
+# do not fit between them.
 set margin [expr {round(0.9 * $dbu)}]
 set wall_width [expr {round(0.036 * $dbu)}]
 set wall_gap [expr {round(0.3 * $dbu)}]
@@ -72,7 +72,7 @@ foreach net $trunks {
 
 # The nets to route: every trunk net, or in a repair session the named nets that this session
 # takes. Two nets clash where a cell of one is within two margins and 5 um of a different cell of
-# the other: the first session's stray trunk wires on M5 lay 1.1 to 3.8 um from their own cells.
+# the other: the first session's stray trunk wires on M5 lie 1.1 to 3.8 um from their own cells.
 proc windows_meet {a b reach} {
   expr {[lindex $a 0] < [lindex $b 2] + $reach && [lindex $b 0] < [lindex $a 2] + $reach &&
         [lindex $a 1] < [lindex $b 3] + $reach && [lindex $b 1] < [lindex $a 3] + $reach}
@@ -298,7 +298,7 @@ foreach net [$block getNets] {
 puts "trunk: [expr {[llength $held] - $fixed}] other nets held back, $fixed trunk nets held fixed"
 
 # A repair session takes the trunk pins' access points that the first session wrote: computing
-# them again, with nets held fixed, stopped the router with a segmentation fault while it wrote
+# them again, with nets held fixed, stops the router with a segmentation fault while it writes
 # them back to the database.
 detailed_route -output_drc $out_dir/trunk_route_drc.rpt -droute_end_iter 30 -verbose 1 \
   {*}[expr {$repair ? "-no_pin_access" : ""}]

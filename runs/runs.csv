@@ -175,3 +175,4 @@ ci-24,CI rehearsal: .ci/run in a fresh clone of 47789bb with an empty HOME on co
 pass9-scan,scan stitching of pass9-place (1 min 3 s),,,,,,
 pass9-cts,clock tree of pass9-place (mean arrival core 322.9 ps and fabric 320.3 ps at SS estimated after 11 chain buffers; setup -158.0 ps and hold -73.3 ps before repair; 1914 hold buffers; setup -23.4 ps after repair; 29 min 50 s; against mended-cts: -209.8 ps before repair and 1541 hold buffers),,,,,,
 pass9-grt,global route of pass9-cts (setup -77.7 ps and -45.3 ns after routing; -67.4 ps after slew repair; -12.9 ps after sizing; -13.3 ps and -84 ps after setup repair; hold -1.1 ps; overflow 0; trunk guides below M6 219 to 0; 18 min 10 s; against mended-grt: -38.2 ps and -955 ps),-13.3,-84,-1.1,0,,
+pass9-trunk,trunk stage on pass9-grt (181 trunk nets; 9 trunk segments below M6 after the first session; repair of 7 nets; 0 after; 32 min 5 s),,,,,0,
