@@ -176,3 +176,5 @@ pass9-scan,scan stitching of pass9-place (1 min 3 s),,,,,,
 pass9-cts,clock tree of pass9-place (mean arrival core 322.9 ps and fabric 320.3 ps at SS estimated after 11 chain buffers; setup -158.0 ps and hold -73.3 ps before repair; 1914 hold buffers; setup -23.4 ps after repair; 29 min 50 s; against mended-cts: -209.8 ps before repair and 1541 hold buffers),,,,,,
 pass9-grt,global route of pass9-cts (setup -77.7 ps and -45.3 ns after routing; -67.4 ps after slew repair; -12.9 ps after sizing; -13.3 ps and -84 ps after setup repair; hold -1.1 ps; overflow 0; trunk guides below M6 219 to 0; 18 min 10 s; against mended-grt: -38.2 ps and -955 ps),-13.3,-84,-1.1,0,,
 pass9-trunk,trunk stage on pass9-grt (181 trunk nets; 9 trunk segments below M6 after the first session; repair of 7 nets; 0 after; 32 min 5 s),,,,,0,
+pass9-route,detailed route of pass9-trunk with the 181 trunk nets held fixed (5 passes: 40888; 6297; 4427; 173; 0 violations; 1 h 12 min 40 s of routing; 47.8 GB peak; 1 h 16 min 29 s for the stage; against mended-route: 22 passes ending on 1 violation),,,,,0,
+pass9-eco,first ECO round (make eco) on pass9-route: routed database at SS setup -46.7 ps and -1.44 ns on 178 endpoints; hold -9.0 ps on 19; 28 test_mode tree buffers; 370 hold buffers; setup repair on estimated wires -46.7 to +0.5 ps (43 cells resized; 21 pin swaps); 930 nets with new global routes; wiring of 157185 signal nets removed; router first pass 41189 violations in 28 min; second pass over 25 min with up to 11 GB in swap; not finished when recorded,-46.7,-1445,-9.0,,,

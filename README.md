@@ -40,8 +40,9 @@ Each miss is listed below with its figure and cause, and in `signoff/pending`.
 
 ## Closure pass 9
 
-The present RTL, laid out by the stages of this repository in a clone at commit `018460c`
-(runs `pass9-*`). Every stage runs from an empty build folder.
+The present RTL, laid out in a clone at commit `018460c` from an empty build folder, one stage
+at a time on eight threads (runs `pass9-*`). Later commits change only comments in the flow
+scripts.
 
 | Stage | Result | Run |
 |---|---|---|
@@ -49,10 +50,14 @@ The present RTL, laid out by the stages of this repository in a clone at commit 
 | Placement | setup -25.7 ps, TNS -4.09 ns at SS on estimated wires; the stack registers of `u_walker[0]` beside its third stage (27 min) | `pass9-place` |
 | Clock tree | mean arrival 322.9 ps (core) and 320.3 ps (fabric) at SS, estimated; 1,914 hold buffers (30 min) | `pass9-cts` |
 | Global routing | overflow 0; setup -13.3 ps, TNS -84 ps, hold -1.1 ps at SS on the global routes (18 min) | `pass9-grt` |
-| Trunk, detailed routing and the later stages | not yet run to the end | |
+| Trunk stage | 9 trunk segments below M6 after the first session, 0 after one repair round (32 min) | `pass9-trunk` |
+| Detailed routing | 0 violations after 5 passes (1 h 16 min); extracted, setup -46.7 ps with TNS -1.44 ns on 178 endpoints and hold -9.0 ps at SS | `pass9-route`, timed by the first ECO round |
+| First ECO round | repaired on estimated wires to +0.5 ps (43 cells resized, 21 pin swaps, 370 hold buffers, 28 `test_mode` tree buffers); the re-route of every signal net had not finished at this commit | `pass9-eco` |
+| Later stages (`eco2`, `reroute`, `mend`, `eco4`, `eco5`, `final`, `gds`) and the sign-off | not run | |
 
-The RTL of `2ec8c42` reached -83.2 ps after placement and -38.2 ps after global routing by the
-same stages (runs `mended-place`, `mended-grt`).
+The RTL of `2ec8c42` reached -83.2 ps after placement, -38.2 ps after global routing and -41.8
+ps with TNS -5.1 ns after detailed routing by the same stages (runs `mended-place`, `mended-grt`,
+`mended-eco-3`).
 
 ## The hand-off: closure pass 8
 
@@ -181,10 +186,11 @@ release carries closure pass 8 or a later RTL.
 
 ## What is open
 
-- **Layout of the present RTL.** Closure pass 9 has not reached a GDS. The whole chain takes
-  more than eight hours on eight threads and the whole sign-off more than one and a half, so it
-  spans more than one working session, and a build folder that does not survive between
-  sessions costs the stages built so far.
+- **Layout of the present RTL.** Closure pass 9 has reached the first ECO round, not a GDS
+  (see "Closure pass 9"). The stages after it took about six hours on the layout of
+  `2ec8c42`'s RTL and the whole sign-off one hour and 48 minutes, so the pass spans more than one
+  working session, and a build folder that does not survive between sessions costs the stages
+  built so far. Until it finishes, the hand-off keeps the two faults named under Status.
 - **Clock tree insertion at SS.** 380.0 ps against 350 ps on the hand-off (305.7 ps at TT and
   269.2 ps at FF pass). Three attempts are recorded: leaf-level clock gates, a buffered trunk
   from the pin with the chains reordered by leaf driver, and SLVT clock cells with stronger tree
@@ -213,6 +219,8 @@ release carries closure pass 8 or a later RTL.
 - **Four-state reset check of the slave.** It simulates `oce_ahb` behind its synchronizer, as
   the top wires it, because Icarus cannot compile the walker's RTL; the netlist check covers the
   whole top.
+- **Shared `ahb_hready`.** The bench ties `ahb_hready` to `ahb_hreadyout`, as a single-slave
+  interconnect does, so no run shows the slave beside another slave's wait states.
 - **Size.** The block is about three times the first estimate of its size. The locked planned
   size is the first synthesis at four walkers (142,000 cells), and the outline is frozen at
   67,213 um2.
