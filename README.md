@@ -178,8 +178,8 @@ machine needs fewer threads or more swap.
 
 Tags `v1.2`, `v1.1` and `v1.0` hold the final databases of closure passes 7, 5 and 3, each
 with the RTL frozen at four walkers, the bench, the flow, the sign-off configuration and the
-records of its runs. Each was judged by a whole sign-off and a release run (SIGNOFF OPEN and
-SIGNOFF FAIL on the rate goal), whose records are "Release 1.2: the whole sign-off and the
+records of its runs. Each was judged by a whole sign-off (SIGNOFF OPEN) and a release run
+(SIGNOFF FAIL at the release bars), whose records are "Release 1.2: the whole sign-off and the
 release run", "Release 1.1: the whole sign-off and the release run" and "Release 1.0: the whole
 sign-off and the release run". Every release holds the two faults of the hand-off's RTL. No
 release carries closure pass 8 or a later RTL.
