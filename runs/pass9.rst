@@ -124,10 +124,23 @@ stack registers. The first ECO round repairs them on estimated wires to +0.5 ps 
 resized and 21 pin swaps, and adds 370 hold buffers and 28 ``test_mode`` tree buffers.
 
 The round then removes the wiring of every signal net but the held trunk nets and routes them
-again from their global routes. Its router needed 28 minutes for the first pass (41,189
-violations) and more than 25 minutes for the second, with up to 11 GB of the 47.8 GB session in
-swap, against about 9 minutes for the second pass of the route stage. The round had not finished
-when this record was written.
+again from their global routes, in six passes to 0 violations (41,189, 6,171, 4,554, 149, 1 and
+0). The router's session peaked at 47.8 GB with up to 12 GB in swap, and its second pass took
+29 minutes against about 9 in the route stage. On its own extracted wires the round ends at
+-67.1 ps with TNS -1.20 ns on 83 endpoints, and hold at +4.4 ps:
+
+.. code-block:: text
+
+   eco: 5_route, setup WNS -46.7 ps, TNS -1444.6 ps, 178 failing; hold WNS -9.0 ps, TNS -37.5 ps, 19 failing
+   eco: detailed routing done, 0 router violations (5988 s)
+   eco: 5_eco, setup WNS -67.1 ps, TNS -1202.0 ps, 83 failing; hold WNS 4.4 ps, TNS 0.0 ps, 0 failing
+
+The worst path after the round runs from ``u_walker[3].u_walker.state[0][0]`` to
+``result_data[19]``. Its wire after ``place20838`` costs 139 ps (129 ps before the round, whose
+routing laid it again), and seven of its cells are RVT. Repair reached +0.5 ps on estimated
+wires, and the routed result is 67.6 ps short of that, where earlier rounds lost 16 to 43 ps
+between their repaired and routed figures. The second round and the threshold swap, which swaps
+such cells to SLVT on the extracted wires, come next in the chain.
 
 Not run
 -------

@@ -106,12 +106,12 @@ reroute-diff-1,probe: 5_eco3.odb and 5_reroute.odb of closure pass 7 written as 
 mend-fault-1,fault: the mend stage's copy session with OCE_MEND_FAULT=1 (each copy one database unit off at its first point) on the reroute-1 database (stopped: clknet_0_fabric_clk: the copied wiring differs from its source; no database written; on the scripts of e2b371d and 7d94ae7),,,,,,
 mend-1,mend stage (make gds) on the reroute-1 database (rules report 14 trunk segments on 7 nets before; 7 nets copied from 5_eco3.odb; 0 nets beside them by the router's check in 7 windows; router not run; rules report 0/0/0 after; about 4 min; 6.6 GB),,,,,0,
 eco4-3,threshold swap stage (make eco4) on the mend-1 database against the margin constraints (162 logic cells to SLVT in three rounds; 1 refused for hold; setup -22.1 ps on 127 endpoints to +0.8 ps; hold 9.1 ps; fresh session agrees; 451 s; mend to gds byte-identical over three runs),,,9.1,,,
-whole-9,make signoff SIGNOFF_ARGS="--record -j 6" in a fresh clone of e2b371d on cores 8 to 14 (the mend-1 database); stopped after 51 min to free the machine; items judged: lvs fails (1 short _098705_ to clknet_leaf_2_core_clk); 19 other checks pass (drc; slack; electrical; grid; power among them); 3 not applicable; clocks; ir; goals; constraint checks and own checks not run,,,,,,
+whole-9,"make signoff SIGNOFF_ARGS=""--record -j 6"" in a fresh clone of e2b371d on cores 8 to 14 (the mend-1 database); stopped after 51 min to free the machine; items judged: lvs fails (1 short _098705_ to clknet_leaf_2_core_clk); 19 other checks pass (drc; slack; electrical; grid; power among them); 3 not applicable; clocks; ir; goals; constraint checks and own checks not run",,,,,,
 ci-rehearsal-e2b371d,.ci/run on a fresh clone of e2b371d with an empty HOME on five cores beside the whole sign-off whole-9 (pass; 17 min 1 s),,,,,,
 mend-2,mend stage (make gds) at 7d94ae7 on the reroute-1 database with every net copied before the router's check (7 nets copied; 1 net beside them: _098705_ beside clknet_leaf_2_core_clk; router 12; 8; 8; 0 violations in four passes; 32 min 11 s; 47.8 GB peak; rules report 0/0/0 after; about 39 min),,,,,0,
 eco4-4,threshold swap stage (make eco4) on the mend-2 database against the margin constraints (161 logic cells to SLVT in three rounds; 1 refused for hold; setup -22.5 ps on 131 endpoints to +0.3 ps; hold 9.0 ps; fresh session agrees; 389 s),,,9.0,,,
 clean-1,make synth to make trunk one stage at a time from an empty build folder in a fresh clone of 7d05d43 on cores 0 to 7; the clone moved to e2b371d during grt; whose stage inputs up to reroute are those of 7d05d43 (synth 8 min 20 s; floorplan 23 s; place 24 min; scan 49 s; cts 17 min 3 s; grt 11 min 33 s; trunk 27 min 45 s at 38.0 GB; every database and stamp byte-identical to those of the build folder of closure pass 7; paused before route to leave the machine to the sign-off runs),,,,,,
-whole-10,make signoff SIGNOFF_ARGS="--record -j 6" in a fresh clone of 7d94ae7 on cores 8 to 14 (SIGNOFF OPEN: 27 pass; goals open on the rate goal; drc 0 judged markers; lvs 0 shorts; setup +10.33 ps at SS func; hold +7.24 ps at FF; then own checks: rules-report passes 0/0/0; clock-tree fails 380.0 ps at SS (skew 65.9); FF 269.2/51.7 and TT 305.7/55.3 pass; scan shift; reset X; SLVT 17.01%; utilization 50.99% and views pass (38.0/27.7/22.5 ps); 6576 s),10.3,,7.2,,0,
+whole-10,"make signoff SIGNOFF_ARGS=""--record -j 6"" in a fresh clone of 7d94ae7 on cores 8 to 14 (SIGNOFF OPEN: 27 pass; goals open on the rate goal; drc 0 judged markers; lvs 0 shorts; setup +10.33 ps at SS func; hold +7.24 ps at FF; then own checks: rules-report passes 0/0/0; clock-tree fails 380.0 ps at SS (skew 65.9); FF 269.2/51.7 and TT 305.7/55.3 pass; scan shift; reset X; SLVT 17.01%; utilization 50.99% and views pass (38.0/27.7/22.5 ps); 6576 s)",10.3,,7.2,,0,
 mend-diff-1,probe: 5_reroute.odb and the mend-2 database written as DEF and compared net by net with the reroute's input (10 nets changed against the reroute: _098705_; net12949; the 7 copied trunk nets and clknet_0_core_clk; the 3 copied leaf nets equal their wiring on 5_eco3.odb; the other 4 copied nets and clknet_0_core_clk have new pin connections within their pin-access boxes),,,,,,
 ci-rehearsal-f1561de,.ci/run on a fresh clone of f1561de with an empty HOME on five cores (pass; 18 min 6 s),,,,,,
 ci-rehearsal-3264d67,.ci/run on a fresh clone of 3264d67 with an empty HOME on five cores (pass; 17 min 16 s),,,,,,
@@ -177,4 +177,4 @@ pass9-cts,clock tree of pass9-place (mean arrival core 322.9 ps and fabric 320.3
 pass9-grt,global route of pass9-cts (setup -77.7 ps and -45.3 ns after routing; -67.4 ps after slew repair; -12.9 ps after sizing; -13.3 ps and -84 ps after setup repair; hold -1.1 ps; overflow 0; trunk guides below M6 219 to 0; 18 min 10 s; against mended-grt: -38.2 ps and -955 ps),-13.3,-84,-1.1,0,,
 pass9-trunk,trunk stage on pass9-grt (181 trunk nets; 9 trunk segments below M6 after the first session; repair of 7 nets; 0 after; 32 min 5 s),,,,,0,
 pass9-route,detailed route of pass9-trunk with the 181 trunk nets held fixed (5 passes: 40888; 6297; 4427; 173; 0 violations; 1 h 12 min 40 s of routing; 47.8 GB peak; 1 h 16 min 29 s for the stage; against mended-route: 22 passes ending on 1 violation),,,,,0,
-pass9-eco,first ECO round (make eco) on pass9-route: routed database at SS setup -46.7 ps and -1.44 ns on 178 endpoints; hold -9.0 ps on 19; 28 test_mode tree buffers; 370 hold buffers; setup repair on estimated wires -46.7 to +0.5 ps (43 cells resized; 21 pin swaps); 930 nets with new global routes; wiring of 157185 signal nets removed; router first pass 41189 violations in 28 min; second pass over 25 min with up to 11 GB in swap; not finished when recorded,-46.7,-1445,-9.0,,,
+pass9-eco,first ECO round (make eco) on pass9-route: routed database at SS setup -46.7 ps and -1.44 ns on 178 endpoints; hold -9.0 ps on 19; 28 test_mode tree buffers; 370 hold buffers; setup repair on estimated wires -46.7 to +0.5 ps (43 cells resized; 21 pin swaps); 930 nets with new global routes; wiring of 157185 signal nets removed and routed again in 6 passes (41189; 6171; 4554; 149; 1; 0 violations; 1 h 25 min of routing with up to 12 GB in swap; 47.8 GB peak); routed result on its own extracted wires: setup -67.1 ps and -1.20 ns on 83 endpoints; hold +4.4 ps; worst path u_walker[3].u_walker.state[0][0] to result_data[19] through a 139 ps wire and seven RVT cells; 1 h 43 min 43 s,-67.1,-1202,4.4,,0,

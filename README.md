@@ -52,7 +52,7 @@ scripts.
 | Global routing | overflow 0; setup -13.3 ps, TNS -84 ps, hold -1.1 ps at SS on the global routes (18 min) | `pass9-grt` |
 | Trunk stage | 9 trunk segments below M6 after the first session, 0 after one repair round (32 min) | `pass9-trunk` |
 | Detailed routing | 0 violations after 5 passes (1 h 16 min); extracted, setup -46.7 ps with TNS -1.44 ns on 178 endpoints and hold -9.0 ps at SS | `pass9-route`, timed by the first ECO round |
-| First ECO round | repaired on estimated wires to +0.5 ps (43 cells resized, 21 pin swaps, 370 hold buffers, 28 `test_mode` tree buffers); the re-route of every signal net had not finished at this commit | `pass9-eco` |
+| First ECO round | repaired on estimated wires to +0.5 ps (43 cells resized, 21 pin swaps, 370 hold buffers, 28 `test_mode` tree buffers); every signal net routed again, 0 violations after 6 passes; on its own extracted wires setup -67.1 ps with TNS -1.20 ns on 83 endpoints and hold +4.4 ps at SS (1 h 44 min) | `pass9-eco` |
 | Later stages (`eco2`, `reroute`, `mend`, `eco4`, `eco5`, `final`, `gds`) and the sign-off | not run | |
 
 The RTL of `2ec8c42` reached -83.2 ps after placement, -38.2 ps after global routing and -41.8
@@ -187,7 +187,9 @@ release carries closure pass 8 or a later RTL.
 ## What is open
 
 - **Layout of the present RTL.** Closure pass 9 has reached the first ECO round, not a GDS
-  (see "Closure pass 9"). The stages after it took about six hours on the layout of
+  (see "Closure pass 9"). Its worst setup path after that round, -67.1 ps at SS, runs from a
+  `state` register of `u_walker[3]` to `result_data` through a 139 ps wire and seven RVT cells,
+  which the second round and the threshold swap are there to repair. The stages after it took about six hours on the layout of
   `2ec8c42`'s RTL and the whole sign-off one hour and 48 minutes, so the pass spans more than one
   working session, and a build folder that does not survive between sessions costs the stages
   built so far. Until it finishes, the hand-off keeps the two faults named under Status.
