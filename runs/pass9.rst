@@ -117,6 +117,9 @@ put them 120 to 160 um away from it.
    * - Routed, extracted, at SS
      - -41.8 ps, TNS -5.1 ns on 430 endpoints, hold -15.4 ps
      - -46.7 ps, TNS -1.44 ns on 178 endpoints, hold -9.0 ps
+   * - First ECO round, routed, extracted, at SS
+     - -23.5 ps, hold +8.8 ps
+     - -67.1 ps, TNS -1.20 ns on 83 endpoints, hold +4.4 ps
 
 The worst paths on the routed database run from the walkers' ``state`` registers to
 ``result_data`` (-46.7 ps at SS), where the layout of ``2ec8c42``'s RTL had them on walker 0's
@@ -139,8 +142,10 @@ The worst path after the round runs from ``u_walker[3].u_walker.state[0][0]`` to
 ``result_data[19]``. Its wire after ``place20838`` costs 139 ps (129 ps before the round, whose
 routing laid it again), and seven of its cells are RVT. Repair reached +0.5 ps on estimated
 wires, and the routed result is 67.6 ps short of that, where earlier rounds lost 16 to 43 ps
-between their repaired and routed figures. The second round and the threshold swap, which swaps
-such cells to SLVT on the extracted wires, come next in the chain.
+between their repaired and routed figures. On the layout of ``2ec8c42``'s RTL the same round
+ended at -23.5 ps (run ``mended-eco-3``), so the better start of this pass does not hold through
+its first round. The second round and the threshold swap, which swaps such cells to SLVT on the
+extracted wires, come next in the chain.
 
 Not run
 -------

@@ -55,9 +55,10 @@ scripts.
 | First ECO round | repaired on estimated wires to +0.5 ps (43 cells resized, 21 pin swaps, 370 hold buffers, 28 `test_mode` tree buffers); every signal net routed again, 0 violations after 6 passes; on its own extracted wires setup -67.1 ps with TNS -1.20 ns on 83 endpoints and hold +4.4 ps at SS (1 h 44 min) | `pass9-eco` |
 | Later stages (`eco2`, `reroute`, `mend`, `eco4`, `eco5`, `final`, `gds`) and the sign-off | not run | |
 
-The RTL of `2ec8c42` reached -83.2 ps after placement, -38.2 ps after global routing and -41.8
-ps with TNS -5.1 ns after detailed routing by the same stages (runs `mended-place`, `mended-grt`,
-`mended-eco-3`).
+The RTL of `2ec8c42` reached -83.2 ps after placement, -38.2 ps after global routing, -41.8 ps
+with TNS -5.1 ns after detailed routing and -23.5 ps after the first ECO round by the same
+stages (runs `mended-place`, `mended-grt`, `mended-eco-3`), so the better start of this pass
+does not hold through its first ECO round.
 
 ## The hand-off: closure pass 8
 
