@@ -189,11 +189,12 @@ release carries closure pass 8 or a later RTL.
 
 - **Layout of the present RTL.** Closure pass 9 has reached the first ECO round, not a GDS
   (see "Closure pass 9"). Its worst setup path after that round, -67.1 ps at SS, runs from a
-  `state` register of `u_walker[3]` to `result_data` through a 139 ps wire and seven RVT cells,
-  which the second round and the threshold swap are there to repair. The stages after it took about six hours on the layout of
-  `2ec8c42`'s RTL and the whole sign-off one hour and 48 minutes, so the pass spans more than one
-  working session, and a build folder that does not survive between sessions costs the stages
-  built so far. Until it finishes, the hand-off keeps the two faults named under Status.
+  `state` register of `u_walker[3]` to `result_data` through a 139 ps wire and seven RVT cells.
+  The second ECO round and the threshold swap come next. The stages after the first round took
+  about six hours on the layout of `2ec8c42`'s RTL and the whole sign-off one hour and 48
+  minutes, so the pass spans more than one working session, and a build folder that does not
+  survive between sessions costs the stages built so far. Until it finishes, the hand-off keeps
+  the two faults named under Status.
 - **Clock tree insertion at SS.** 380.0 ps against 350 ps on the hand-off (305.7 ps at TT and
   269.2 ps at FF pass). Three attempts are recorded: leaf-level clock gates, a buffered trunk
   from the pin with the chains reordered by leaf driver, and SLVT clock cells with stronger tree
