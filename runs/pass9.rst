@@ -147,6 +147,12 @@ ended at -23.5 ps (run ``mended-eco-3``), so the better start of this pass does 
 its first round. The second round and the threshold swap, which swaps such cells to SLVT on the
 extracted wires, come next in the chain.
 
+A trial of the threshold swap stage's script on this database, outside the chain (run
+``vt-pass9-1``), shows how far the swap alone reaches before the later stages: against the margin
+constraints (10 ps more setup uncertainty than the functional ones) setup goes from -77.1 ps on
+250 endpoints to -33.3 ps on 7, with 697 cells to SLVT and six clock gates slowed, and hold stays
+at +4.4 ps. So the swap alone does not close this database, and the second round comes first.
+
 Not run
 -------
 

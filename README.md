@@ -53,6 +53,7 @@ scripts.
 | Trunk stage | 9 trunk segments below M6 after the first session, 0 after one repair round (32 min) | `pass9-trunk` |
 | Detailed routing | 0 violations after 5 passes (1 h 16 min); extracted, setup -46.7 ps with TNS -1.44 ns on 178 endpoints and hold -9.0 ps at SS | `pass9-route`, timed by the first ECO round |
 | First ECO round | repaired on estimated wires to +0.5 ps (43 cells resized, 21 pin swaps, 370 hold buffers, 28 `test_mode` tree buffers); every signal net routed again, 0 violations after 6 passes; on its own extracted wires setup -67.1 ps with TNS -1.20 ns on 83 endpoints and hold +4.4 ps at SS (1 h 44 min) | `pass9-eco` |
+| Threshold swap, trial on the first round's database | against the margin constraints (10 ps more setup uncertainty) -77.1 ps to -33.3 ps on 7 endpoints, 697 cells to SLVT; not in the chain | `vt-pass9-1` |
 | Later stages (`eco2`, `reroute`, `mend`, `eco4`, `eco5`, `final`, `gds`) and the sign-off | not run | |
 
 The RTL of `2ec8c42` reached -83.2 ps after placement, -38.2 ps after global routing, -41.8 ps
