@@ -121,6 +121,9 @@ put them 120 to 160 um away from it.
      - -23.5 ps, hold +8.8 ps
      - -67.1 ps, TNS -1.20 ns on 83 endpoints, hold +4.4 ps
 
+The placement picture is ``runs/pass9_place.png`` (run ``pass9-place``, drawn by the placement
+stage from its DEF).
+
 The worst paths on the routed database run from the walkers' ``state`` registers to
 ``result_data`` (-46.7 ps at SS), where the layout of ``2ec8c42``'s RTL had them on walker 0's
 stack registers. The first ECO round repairs them on estimated wires to +0.5 ps with 43 cells

@@ -47,7 +47,7 @@ scripts.
 | Stage | Result | Run |
 |---|---|---|
 | Synthesis | 129,900 cells (10 min) | `pass9-synth` |
-| Placement | setup -25.7 ps, TNS -4.09 ns at SS on estimated wires; the stack registers of `u_walker[0]` beside its third stage (27 min) | `pass9-place` |
+| Placement | setup -25.7 ps, TNS -4.09 ns at SS on estimated wires; the stack registers of `u_walker[0]` beside its third stage (27 min); picture `runs/pass9_place.png` | `pass9-place` |
 | Clock tree | mean arrival 322.9 ps (core) and 320.3 ps (fabric) at SS, estimated; 1,914 hold buffers (30 min) | `pass9-cts` |
 | Global routing | overflow 0; setup -13.3 ps, TNS -84 ps, hold -1.1 ps at SS on the global routes (18 min) | `pass9-grt` |
 | Trunk stage | 9 trunk segments below M6 after the first session, 0 after one repair round (32 min) | `pass9-trunk` |
