@@ -180,3 +180,4 @@ pass9-route,detailed route of pass9-trunk with the 181 trunk nets held fixed (5 
 pass9-eco,first ECO round (make eco) on pass9-route: routed database at SS setup -46.7 ps and -1.44 ns on 178 endpoints; hold -9.0 ps on 19; 28 test_mode tree buffers; 370 hold buffers; setup repair on estimated wires -46.7 to +0.5 ps (43 cells resized; 21 pin swaps); 930 nets with new global routes; wiring of 157185 signal nets removed and routed again in 6 passes (41189; 6171; 4554; 149; 1; 0 violations; 1 h 25 min of routing with up to 12 GB in swap; 47.8 GB peak); routed result on its own extracted wires: setup -67.1 ps and -1.20 ns on 83 endpoints; hold +4.4 ps; worst path u_walker[3].u_walker.state[0][0] to result_data[19] through a 139 ps wire and seven RVT cells; 1 h 43 min 43 s,-67.1,-1202,4.4,,0,
 vt-pass9-1,trial: flow/eco_vt.tcl of 018460c on the pass9-eco database outside the chain (OCE_VT_IN and OCE_VT_OUT set; against the margin constraints): setup -77.1 ps and -2.69 ns on 250 endpoints to -33.3 ps and -129 ps on 7; 697 logic cells to SLVT in five rounds (none undone for hold); 10 clock gates slowed and 4 put back; 4 scan predecessors slowed; hold +4.4 ps; 10 min 15 s on cores 0 to 7,-33.3,-129,4.4,,,
 ci-25,CI rehearsal: .ci/run in a fresh clone of ece1ca0 (the flow comments and the records of closure pass 9 through detailed routing) with an empty HOME on cores 10 to 14 beside the eco_vt trial vt-pass9-1 (pass; 22 min 37 s),,,,,,
+ci-26,CI rehearsal: .ci/run in a fresh clone of 170b350 with an empty HOME on cores 10 to 14 with the machine otherwise idle (pass; 25 min 5 s; over the 20 min aim),,,,,,

@@ -102,7 +102,7 @@ because the kit has typical views only for the macros.
 | Walker-cycles per query, sustained | 48 | 62.48 at four walkers (missed), 71.20 at five (`make rate-w5`, run `rate-w5-1` on the RTL of `2ec8c42`) | run `fn-2` |
 | Insert interval, sustained | 32 cycles | 32 | bench `test=workload` |
 | Synthesized cells | 1.5 times the planned 142,000 (213,000) | 129,900 | run `pass9-synth` |
-| CI | passes with an empty HOME, aim 20 min | pass in 22 min 37 s on five cores at `ece1ca0` (run `ci-25`, beside a threshold swap trial; later commits change only records and the README) and in 24 min 54 s at `47789bb` (run `ci-24`, beside the chain); the aim is missed beside other runs | `.ci/run` on a fresh clone, HOME empty |
+| CI | passes with an empty HOME, aim 20 min | pass in 25 min 5 s on five cores at `170b350` with the machine otherwise idle (run `ci-26`, aim missed; the commit after it changes only records), 22 min 37 s at `ece1ca0` (run `ci-25`) and 24 min 54 s at `47789bb` (run `ci-24`) | `.ci/run` on a fresh clone, HOME empty |
 
 ## The layout of commit 2ec8c42's RTL
 
